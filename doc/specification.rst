@@ -1,0 +1,642 @@
+==========================================
+Hillstar-MXU Specification
+==========================================
+
+1. Design
+=========
+
+Hillstar-MXU is an FP32 matrix coprocessor for a flight-control SoC, hardened
+as one flat ASAP7 macro with the top module ``hillstar_mxu``. It runs at
+800 MHz on ``clk`` and takes configuration on a register ring at 50 MHz on
+``ring_clk``, asynchronous to the core. Its centre is a matrix cache of eight
+``fakeram_256x64`` banks (4,096 FP32 elements) addressed as a 2D space. Around
+the cache sit a bank arbiter with two read ports and one write port, FMA lanes
+that compute a 4 x 4 result tile one column per cycle, an iterative divider, a
+copy and transpose engine, a DMA engine on an AXI4 manager port with 128-bit
+data, and a 16-entry queue of 64-bit instructions whose dispatcher holds any
+instruction that touches a region still in flight. The window-to-bank mapping,
+the access patterns, the ping-pong regions and the overlap check follow
+*A Universal FPGA-based Floating-point Matrix Processor for Mobile Systems*,
+sections IV.A and V.B, with a 4 x 4 window in place of its 8 x 8 one.
+
+What the ports and registers show is specified in the interface
+specification. This document gives the architecture, the pipelines, the
+internal unit interfaces, the floorplan and the clocking.
+
+1.1 Units
+---------
+
+The units, their modules and their estimated sizes before the first synthesis
+are listed below. The module hierarchy is kept through synthesis so that
+placement can group the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 40 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells
+   * - Instruction queue
+     - ``mxu_queue``
+     - 16 x 64-bit FIFO behind ``instr_*``
+     - 2,000
+   * - Dispatcher
+     - ``mxu_dispatch``
+     - decode, legality and hazard check, in-order issue
+     - 1,500
+   * - DMA
+     - ``mxu_dma``
+     - AXI4 load (AR/R) and store (AW/W/B) engines
+     - 3,000
+   * - Lanes
+     - ``mxu_fma_lane`` x LANES
+     - FP32 fused multiply-add
+     - 26,000
+   * - Lane sequencer
+     - ``mxu_lane_ctrl``
+     - matrix product and elementwise add, subtract, multiply
+     - 2,500
+   * - Divider
+     - ``mxu_divider``
+     - iterative FP32 divide, one element at a time
+     - 1,500
+   * - Copy engine
+     - ``mxu_copy``
+     - copy, transpose, fill, identity
+     - 2,500
+   * - Bank arbiter
+     - ``mxu_arbiter``
+     - grants RP0, RP1 and WP per bank
+     - 800
+   * - Address translator
+     - ``mxu_xlate``
+     - window and order to bank mask and address
+     - 300
+   * - Read adapters
+     - ``mxu_read_adapter`` x 2
+     - bank capture registers and slot permutation
+     - 6,000
+   * - Write scatter
+     - ``mxu_write_scatter``
+     - slot scatter, column merge, bank write registers
+     - 3,000
+   * - Banks
+     - ``mxu_bank`` x 8
+     - ``fakeram_256x64`` wrapper with test gating
+     - 200
+   * - Ring node and status
+     - ``mxu_ring_node``, ``mxu_core_regs``
+     - registers, crossings, interrupt
+     - 1,500
+   * - Clock gates, reset, synchronizers
+     - ``mxu_clock_gate``, ``mxu_reset_sync``, ``mxu_sync_bit``
+     - wrappers
+     - 200
+
+The number of lanes is set by the define ``MXU_LANES`` (default 4), read into
+``mxu_pkg::LANES``. It may be 4 or 2. A 4-row tile does not divide evenly over
+three lanes, so 3 is not supported. Placed cells are projected as synthesized
+cells x 1.15 + 3,000 (hold buffers at the bank inputs), and LANES is the value
+whose projection is nearest 50,000.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The two modes are given below. Their names are used in the constraints and in
+the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Conditions
+   * - func
+     - 1.25 ns
+     - 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+domain has a two-stage synchronizer ``mxu_reset_sync`` built from non-scan
+flip-flops with asynchronous reset: assertion is asynchronous and release is
+synchronous. Its output follows the pin in ``test_mode``. Every other
+flip-flop resets synchronously from that output. Every handshake output
+(``instr_ready``, each AXI ``*valid`` and ``*ready``, ``ring_out_valid``) and
+``irq`` is ANDed with the synchronized reset, so it falls with the reset pin
+and not two edges later. A third synchronizer brings ``ring_rst_n`` into the
+core domain, so that the core ignores the ring while the ring is in reset.
+
+2.3 Crossings
+-------------
+
+The crossings between the two domains are listed below. Each multi-bit value
+is held stable by its sender while the toggle that qualifies it is
+synchronized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Register write
+     - ring to core
+     - The node stores index and data in a holding register and flips a
+       toggle. The core synchronizes the toggle in ``mxu_sync_bit`` and takes
+       the held value on each change, within 4 core cycles. No acknowledge is
+       waited for, so a write can follow in every ring cycle.
+   * - Status snapshot
+     - core to ring
+     - The core loads a 32-bit holding register and flips a request toggle
+       whenever the previous snapshot has been acknowledged. The ring
+       synchronizes the toggle, copies the held value into STATUS and returns
+       the toggle as acknowledge.
+   * - Ring reset
+     - ring to core
+     - ``mxu_reset_sync`` in the core domain.
+
+Each side restarts cleanly when either domain is reset. On a core reset the
+core's copy of the last write toggle is loaded from the synchronized toggle,
+so a write made before the reset is not applied again. A ring reset clears
+the ring's toggles; the core, which holds its copy at the synchronized value
+while the ring reset lasts, sees no change.
+
+3. Matrix cache
+===============
+
+3.1 Mapping
+-----------
+
+The cache holds a 64 x 64 element space (x and y from 0 to 63) in eight banks
+of 256 x 64 bits. A window of 4 x 4 elements is stored at one address in all
+banks. Element (x, y) is found as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Value
+   * - address
+     - (y / 4) * 16 + x / 4
+   * - slot
+     - (y % 4) * 4 + x % 4
+   * - bank
+     - slot / 2
+   * - half
+     - x % 2 (bits 31:0 when 0, bits 63:32 when 1)
+
+3.2 Access orders
+-----------------
+
+Every access uses one address and each bank at most once. The orders and the
+slots they carry are given below. Slot s of a 512-bit access bus is bits
+32s+31:32s; a row or column access uses slots 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 40 34
+
+   * - Order
+     - Code
+     - Slot s holds element (relative to the window)
+     - Banks
+   * - window
+     - 0
+     - x = s % 4, y = s / 4
+     - all eight
+   * - transposed
+     - 1
+     - x = s / 4, y = s % 4
+     - all eight
+   * - row ``line``
+     - 2
+     - x = s, y = line
+     - 2 line, 2 line + 1
+   * - column ``line``
+     - 3
+     - x = line, y = s
+     - line / 2 + 0, 2, 4, 6 (half line % 2)
+
+Because a bank has no write mask, a column write is a read-modify-write. It
+holds its four banks and the write port for two cycles: the bank reads the
+word in the first, and in the second the write scatter merges the new half
+with the other half straight from the bank output and writes the word back. A
+later column write to the same word therefore always sees the earlier one.
+
+3.3 Read pipeline
+-----------------
+
+A request is registered in its unit at edge 0, and its operand is registered
+in the unit at edge 5. The stages are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Edge
+     - Stage
+     - Placed at
+   * - 0 to 1
+     - arbitration and translation into bank address registers
+     - arbiter, beside the banks
+   * - 1 to 2
+     - address, ``ce_in`` and ``we_in`` to the SRAM pins
+     - bank edge
+   * - 2 to 3
+     - SRAM read into the read adapter's bank capture registers
+     - bank edge
+   * - 3 to 4
+     - slot permutation into adapter output registers
+     - ring between banks and lanes
+   * - 4 to 5
+     - transport into the unit's operand registers
+     - centre
+
+A write granted in cycle 0 is scattered into per-bank write registers at edge
+1 and written into the SRAM at edge 2 (edge 3 for the write half of a column
+write).
+
+3.4 Arbitration
+---------------
+
+The requesters of each port are listed below with their requester numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - Requesters
+   * - RP0
+     - 0 lanes (operand A, C tile), 1 divider (dividend), 2 copy engine,
+       3 DMA store
+   * - RP1
+     - 0 lanes (operand B), 1 divider (divisor)
+   * - WP
+     - 0 lanes, 1 divider, 2 copy engine, 3 DMA load
+
+Within a port the requesters are served round-robin. Between ports, a request
+is granted only when all its banks are free in that cycle. On a conflict the
+port whose request has waited longer wins, and ties go to WP, then RP0, then
+RP1, so no port waits more than three cycles behind the others. The second
+cycle of a column write blocks its banks and the write port.
+
+4. Execution units
+==================
+
+4.1 FMA lane
+------------
+
+Each lane computes round(a * b + c) with one rounding (section 6). The product
+is formed over two register stages. The addend is chosen in the third cycle,
+and four register stages later the result is registered, so the accumulate
+loop, from addend to result, is exactly four cycles and the total latency is
+six. An operation presented four cycles after another, with its addend
+select at 0, accumulates onto that operation's result, so a lane keeps four
+accumulators in flight without a register file.
+
+4.2 Matrix product
+------------------
+
+C = A x B (MATMUL) or C = C + A x B (MATMAC) runs in 4 x 4 result tiles, in
+row-major tile order. Lane i owns row i of the tile. In each cycle lane i
+multiplies A(i, k) by B(k, j), with B(k, j) shared by all lanes, so the tile
+advances one result column per cycle and each accumulator is revisited every
+four cycles. A k step needs one column of A on RP0 (column order) and one row
+of B on RP1 (row order). Operands are prefetched at least two k steps ahead.
+The first k step of a tile takes +0.0 (MATMUL) or the C tile, read in window
+order on RP0 (MATMAC), as the addend, so consecutive tiles run without a
+bubble. A finished tile is collected in a 16-slot result buffer and written as
+one window.
+
+A 32 x 32 by 32 x 32 product is 64 tiles of 32 k steps of four cycles, 8,192
+issue cycles at four lanes, which leaves 908 cycles of the 9,100-cycle target
+for start, drain and write stalls. With two lanes each lane owns two rows and
+eight accumulators, a tile column takes two cycles, and the sequencer feeds
+each result back as the addend eight cycles later (the lane's own loop serves
+only four accumulators). The target is then 18,200 cycles.
+
+4.3 Elementwise add, subtract and multiply
+------------------------------------------
+
+ADD, SUB and MUL read one window of each source (A on RP0, B on RP1, window
+order) and write one window, with LANES elements per cycle. Add is
+a * 1.0 + b, subtract a * 1.0 + (-b), and multiply a * b + (-0.0), so the
+signs of zero are those of IEEE add and multiply. The lanes never stall: the
+sequencer issues a window only when space in the result buffers is
+guaranteed.
+
+4.4 Divider
+-----------
+
+DIV reads one window of each source (RP0 and RP1, window order), divides one
+element at a time with a radix-2 or radix-4 recurrence that gives the correctly
+rounded quotient, and writes the window before reading the next one.
+
+4.5 Copy engine
+---------------
+
+COPY reads windows in window order and writes them in window order;
+TRANSPOSE reads in transposed order and writes to the transposed window
+position. Reads are requested on even cycles and writes on odd cycles. A
+window read at edge 2n is registered at edge 2n + 5 and written at edge
+2n + 7, so three windows are in flight and one window moves every two cycles.
+The engine keeps a 3-window buffer and a credit: a read is requested only when
+a buffer entry is free, so a denied write stalls new reads and loses nothing.
+FILL and IDENTITY write one window every two cycles with no reads.
+
+4.6 DMA
+-------
+
+The DMA moves rows of four (row-major DRAM) or columns of four (column-major
+DRAM), one 128-bit beat each, in INCR bursts of up to 16 beats that do not
+cross a 4 KB boundary. A load writes each beat through WP in row or column
+order, in arrival order. A store reads through RP0 and sends the beats in
+burst order; the W beats of a burst follow its AW handshake. Each direction
+keeps up to four bursts outstanding. ``axi_bready`` is high whenever the core
+is out of reset; ``axi_rready`` is high while the load's beat buffer has room.
+After an error response the unit issues no new address, accepts every
+remaining R beat and discards its data (load), sends every W beat of each
+accepted AW and collects every B (store), and then completes with an error
+status.
+
+5. Queue and dispatcher
+=======================
+
+5.1 Issue rule
+--------------
+
+The dispatcher issues the queue head in order to one of five units: DMA load,
+DMA store, lanes, divider and copy engine. Each unit has at most one
+instruction in flight. The head is held while:
+
+* its unit is busy, or
+* any of its regions overlaps a region of an instruction in flight, unless
+  both regions are only read, or
+* it is a LOAD whose DRAM range overlaps that of a STORE in flight, or a STORE
+  whose DRAM range overlaps that of a LOAD in flight, because AXI4 does not
+  order reads against writes.
+
+An illegal instruction and a NOP are not held by hazards: they complete when
+they reach the head and the dispatcher is free. Legality is defined in the
+interface specification, section 3.5.
+
+5.2 Release
+-----------
+
+A unit releases a region after its last access to it, with a one-cycle pulse
+registered no earlier than the edge after the grant of that access. A store
+releases its cache source after its last cache read, and its DRAM range and
+its completion follow its last B response. A load releases its DRAM range
+after its last R beat, and its destination and completion after its last
+cache write. A completion clears the whole table row of its unit.
+
+5.3 Pipeline
+------------
+
+The dispatcher has two stages. Stage 1 decodes the head into its regions, its
+DRAM range (with the range end computed by a small multiplier) and its
+legality, registered when the head changes. Stage 2 compares the decoded head
+against the in-flight table (one row per unit with valid bits for A, B, D and
+the DRAM range) and issues. The table row is written at the issue edge, so
+the compare in the next cycle sees it without a bypass; release and completion
+pulses clear table bits at the next edge. The hazard rule and this pipeline
+are model-checked (section 5.4).
+
+5.4 Protocol models
+-------------------
+
+The protocol models and their results are described in the protocol models
+section of this specification (``make model``).
+
+.. include:: protocol_models.rst
+
+6. Arithmetic
+=============
+
+Arithmetic is IEEE binary32, identical in the lanes, the divider and the
+reference model.
+
+* Every operation rounds once, to nearest even.
+* A subnormal input is replaced by zero of the same sign.
+* Rounding is to 24 significant bits with an unbounded exponent. A rounded
+  magnitude below 2^-126 gives zero with the sign of the exact result. A
+  rounded magnitude of 2^128 or more gives infinity of that sign.
+* Every NaN result is 0x7FC00000. NaN inputs, inf x 0, inf - inf, 0 / 0 and
+  inf / inf give NaN.
+* x / 0 for finite nonzero x is infinity with the exclusive-or of the signs.
+* Exact zero sums follow IEEE round to nearest: x + (-x) = +0 and
+  (-0) + (-0) = -0.
+
+Note that the flush rule is applied after rounding. The product of 0x20000800
+and 0x1FFFF000 is exactly (1 - 2^-24) x 2^-126, which has 24 significant bits
+and lies below 2^-126, so it gives 0x00000000. A model that rounds to the
+subnormal grid first meets a tie there and returns 0x00800000.
+
+7. Ring node and status
+=======================
+
+``mxu_ring_node`` lives in the ring domain. It registers each flit, answers
+requests to its node number from its own registers, and forwards all other
+flits. IRQ_ACK and SCRATCH are ring registers; IRQ_ACK and ERROR_CLEAR writes
+are also sent to the core through the register-write crossing. STATUS is the
+latest snapshot received from the core. ``mxu_core_regs`` lives in the core
+domain: it counts flagged completions and issued instructions, keeps the
+error flags and the core copy of the acknowledge count, drives ``irq``, and
+sends the status snapshot.
+
+8. Test
+=======
+
+All flip-flops except those of the reset synchronizers are scanned, in eight
+chains ``scan_in[i]`` to ``scan_out[i]`` balanced within 1%. The ring-domain
+flip-flops start chain 7, followed by a lockup latch and core flip-flops. No
+chain ends on the first stage of a synchronizer. Every register group with a
+common enable is clocked through ``mxu_clock_gate``, whose test enable is
+``scan_en | test_mode``. In ``test_mode`` the banks' ``ce_in`` is held low.
+Scan is inserted by the flow after floorplan. The RTL declares the scan ports
+and ties ``scan_out`` low.
+
+9. Floorplan
+============
+
+9.1 Outline and utilization
+---------------------------
+
+Starting utilization is the standard-cell area at the start of placement
+(after scan substitution, before the clock tree and repair) over the core area
+less the banks and their 2 um keep-out halos. The core area is that cell area
+divided by 0.47, plus the banks and their halos, with width to height 1.2. The
+die width is a multiple of 0.192 um, so that the reserved M7 tracks fall at
+the same places in every copy of the macro. The outline is fixed at RTL
+freeze.
+
+9.2 Placement
+-------------
+
+The banks form a U around the centre, open to the south. Three banks stand
+upright on the west edge and three on the east edge, with their pin edges
+facing inward. Two banks stand upright along the north edge between the
+columns, side by side, with their pin edges facing a vertical channel that
+holds their registers. No bank is rotated by 90 degrees, because fins and
+gates of a FinFET process run in one direction across the die, so only R0, MX,
+MY and R180 are allowed. If the outline is too low for three banks a side with
+their halos, the columns hold two banks each and the north row four.
+
+Bank capture, address and write registers are placed beside each bank's pin
+edge. The permutation and the adapter output registers form a ring inside the
+banks, and the lanes occupy the centre. The divider and the copy engine sit
+between the lanes and the north banks. The south band, between the bank
+columns, holds the DMA, the queue, the dispatcher and their pins. The ring
+node sits at the south-west corner of the centre, with its input pins on the
+west edge and its output pins on the east edge.
+
+9.3 Routing and power
+---------------------
+
+Signals use M2 to M7. M7 tracks lie at x = 0.016 + 0.064 i um from the die's
+left edge, and every track with i divisible by 3 is reserved for the SoC
+fabric. No shape of the block lies on a reserved track. The power grid has M1
+and M2 rails, M5 and M6 straps and M8 and M9 straps, whose M9 straps are the
+block's supply pins. Straps cross the banks' M4 supply stripes. Connections
+from M6 to M8 pass through M7 only on unreserved tracks. Cells are LVT, and
+timing repair may use SLVT for at most 32% of cells.
+
+10. Budgets
+===========
+
+The timing budget at the slow corner (SS, 0.63 V, 100 C) is the period less
+35 ps of setup uncertainty and a 5% derate, about 1.15 ns of path. The SRAM
+read stage has about 0.85 ns left after the macro's derated clock-to-output,
+so the capture registers stand within 20 um of the bank pins. The banks'
+inputs need about 50 ps of hold at every corner, so their clock pins hang on
+the register tree, and room is left beside the pin edges for hold buffers.
+
+Power is estimated at 40 mW, of which 24 mW are the banks at 3 mW each. The 2%
+IR budget (14 mV at 0.7 V) leaves room for a strap pitch of about 20 um on M8
+and M9.
+
+11. Unit interfaces
+===================
+
+11.1 Dispatch
+-------------
+
+The dispatcher drives every unit with the signals below. ``issue_instr`` is
+the raw 64-bit instruction, which each unit decodes with the field positions
+of ``mxu_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``issue_valid``
+     - in
+     - One-cycle pulse: the unit starts ``issue_instr``
+   * - ``issue_instr[63:0]``
+     - in
+     - Instruction, valid with the pulse
+   * - ``release_src``
+     - out
+     - Pulse: sources A and B released
+   * - ``release_dst``
+     - out
+     - Pulse: destination released
+   * - ``release_dram``
+     - out
+     - Pulse: DRAM range released (DMA only)
+   * - ``done``
+     - out
+     - Pulse: the instruction is complete; releases everything it holds
+   * - ``done_status[1:0]``
+     - out
+     - ``mxu_pkg::STATUS_*``, valid with ``done``
+
+A unit may pulse ``done`` in the same cycle as any release, and need not pulse
+a release before ``done``. It never pulses ``done`` twice for one issue, and
+it never receives ``issue_valid`` between issue and ``done``.
+
+11.2 Cache ports
+----------------
+
+A read requester drives the signals below, registered in the unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rd_req``
+     - out
+     - Request valid
+   * - ``rd_order[1:0]``
+     - out
+     - ``mxu_pkg::ORDER_*``
+   * - ``rd_wx[3:0]``, ``rd_wy[3:0]``
+     - out
+     - Window column and row
+   * - ``rd_line[1:0]``
+     - out
+     - Row (row order) or column (column order) within the window
+   * - ``rd_gnt``
+     - in
+     - Combinational grant in the same cycle; the request is taken at the
+       edge that ends a cycle with ``rd_req`` and ``rd_gnt`` high
+   * - ``rd_valid``
+     - in
+     - High in cycle g + 4 for a request granted in cycle g
+   * - ``rd_data[511:0]``
+     - in
+     - The access's slots, valid with ``rd_valid``; shared by all
+       requesters of the port
+
+A write requester drives ``wr_req``, ``wr_order``, ``wr_wx``, ``wr_wy``,
+``wr_line`` and ``wr_data[511:0]`` (the slots in the order of ``wr_order``)
+and receives ``wr_gnt``, with the same rules. A requester may hold a request
+for any number of cycles and may change it only after it is granted.
+
+11.3 Banks
+----------
+
+The arbiter drives each bank's ``ce``, ``we`` and ``addr`` from registers, and
+the write scatter drives its ``wd``: a register, or for the write half of a
+column write the merge of the register's new half with the other half taken
+from the bank's ``rd``. ``mxu_bank`` holds ``ce_in`` low in ``test_mode``.
+Each read adapter captures the ``rd`` of the banks its port read, two cycles
+after the grant, through a gated clock.
+
+12. Verification
+================
+
+The reference model is Python and bit-exact. It executes the instruction set
+on a model of the cache and of DRAM and writes the testbench's vectors into
+tests/cases/. The self-checking testbench drives ``instr_*``, the ring and an
+AXI memory model with random stalls, and compares every word that the block
+writes to DRAM, and every cache window read back through STORE, with the
+model. It prints ``FIGURE matmul_cycles``, ``FIGURE lanes`` (read from
+CAPABILITY), ``FIGURE copy_long_cycles`` (a 64-window copy) and
+``FIGURE copy_short_cycles`` (a 16-window copy), each counted from the cycle
+in which the instruction is accepted to the rise of ``irq``. The
+specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
+``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
