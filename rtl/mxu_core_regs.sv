@@ -1,0 +1,139 @@
+// ============================================================================
+//  mxu_core_regs.sv
+//  Core status, counters, error flags and interrupt
+// ============================================================================
+
+module mxu_core_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_active_n,
+  input  logic        write_toggle,
+  input  logic [7:0]  write_index,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] write_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        status_toggle,
+  output logic [31:0] status_word,
+  input  logic        status_ack_toggle,
+  input  logic [2:0]  cpl_flagged,
+  input  logic [2:0]  cpl_error,
+  input  logic        issued,
+  input  logic [4:0]  busy,
+  input  logic [4:0]  occupancy,
+  output logic        irq
+);
+
+  import mxu_pkg::*;
+
+  // ==========================================================================
+  // Register writes from the ring
+  // ==========================================================================
+
+  logic write_sync;
+  logic write_seen;
+  logic write_strobe;
+  logic ack_write;
+  logic clear_write;
+
+  // Held at zero while the ring is in reset, because the node clears its
+  // toggle then. A core reset leaves it running so that write_seen tracks it.
+  // A ring_rst_n pulse must span a ring_clk edge, otherwise the toggle is
+  // cleared only after this hold ends and the last write is applied again.
+  mxu_sync_bit u_write_sync (
+    .clk   (clk),
+    .rst_n (ring_active_n),
+    .d     (write_toggle),
+    .q     (write_sync)
+  );
+
+  // Follows the synchronized toggle through a core reset too, so a write made
+  // before the reset is not applied again afterwards.
+  always_ff @(posedge clk) begin
+    if (!ring_active_n) begin
+      write_seen <= 1'b0;
+    end else begin
+      write_seen <= write_sync;
+    end
+  end
+
+  assign write_strobe = (write_sync ^ write_seen) & rst_n & ring_active_n;
+  assign ack_write    = write_strobe & (write_index == REG_IRQ_ACK);
+  assign clear_write  = write_strobe & (write_index == REG_ERROR_CLEAR);
+
+  // ==========================================================================
+  // Counters and interrupt
+  // ==========================================================================
+
+  logic [7:0] completions;
+  logic [7:0] completions_next;
+  logic [7:0] acknowledged;
+  logic [7:0] acknowledged_next;
+  logic [7:0] issued_count;
+
+  assign completions_next  = completions + {5'd0, cpl_flagged};
+  assign acknowledged_next = ack_write ? write_data[7:0] : acknowledged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completions  <= 8'd0;
+      acknowledged <= 8'd0;
+      issued_count <= 8'd0;
+      irq          <= 1'b0;
+    end else begin
+      completions  <= completions_next;
+      acknowledged <= acknowledged_next;
+      issued_count <= issued_count + {7'd0, issued};
+      irq          <= completions_next != acknowledged_next;
+    end
+  end
+
+  // ==========================================================================
+  // Error flags
+  // ==========================================================================
+
+  // bit 0 illegal, bit 1 load error, bit 2 store error
+  logic [2:0] errors;
+  logic [2:0] clear_mask;
+
+  assign clear_mask = clear_write ? write_data[22:20] : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors <= 3'd0;
+    end else begin
+      errors <= (errors & ~clear_mask) | cpl_error;
+    end
+  end
+
+  // ==========================================================================
+  // Status snapshot to the ring
+  // ==========================================================================
+
+  logic        status_ack_sync;
+  logic        status_idle;
+  logic [31:0] snapshot;
+
+  mxu_sync_bit u_status_ack_sync (
+    .clk   (clk),
+    .rst_n (ring_active_n),
+    .d     (status_ack_toggle),
+    .q     (status_ack_sync)
+  );
+
+  assign status_idle = status_toggle == status_ack_sync;
+  assign snapshot    = {issued_count, 1'b0, errors, 2'b00, busy, occupancy, completions};
+
+  // The handshake is reset by the ring reset only. A core reset while the node
+  // samples status_word would change the word under it, so during a core
+  // reset the handshake goes on and carries the cleared counters.
+  always_ff @(posedge clk) begin
+    if (!ring_active_n) begin
+      status_toggle <= 1'b0;
+      status_word   <= 32'd0;
+    end else if (status_idle) begin
+      status_toggle <= ~status_toggle;
+      status_word   <= snapshot;
+    end
+  end
+
+endmodule

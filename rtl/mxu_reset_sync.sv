@@ -1,0 +1,29 @@
+// ============================================================================
+//  mxu_reset_sync.sv
+//  Reset synchronizer, asynchronous assert, synchronous release
+// ============================================================================
+
+module mxu_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // scan controls the reset directly in test mode
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule

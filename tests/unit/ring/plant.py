@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  plant.py
+#  Confirm the ring testbench fails on planted bugs
+# ============================================================================
+# Each bug is written into a copy of the RTL under build/ring/plant/, and the
+# testbench must fail on it with seed 1.
+
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+WORK = ROOT / "build" / "ring" / "plant"
+
+# name, file, original text, planted text
+BUGS = [
+    ("seen_reset_by_core", "mxu_core_regs.sv",
+     "if (!ring_active_n) begin\n      write_seen",
+     "if (!ring_active_n || !rst_n) begin\n      write_seen"),
+    ("write_sync_reset_by_core", "mxu_core_regs.sv",
+     ".rst_n (ring_active_n),\n    .d     (write_toggle)",
+     ".rst_n (ring_active_n & rst_n),\n    .d     (write_toggle)"),
+    ("strobe_on_rise_only", "mxu_core_regs.sv",
+     "(write_sync ^ write_seen)",
+     "(write_sync & ~write_seen)"),
+    ("clear_not_crossed", "mxu_ring_node.sv",
+     " || in_index == REG_ERROR_CLEAR",
+     ""),
+    ("irq_one_cycle_late", "mxu_core_regs.sv",
+     "irq          <= completions_next != acknowledged_next;",
+     "irq          <= completions != acknowledged;"),
+    ("clear_beats_set", "mxu_core_regs.sv",
+     "errors <= (errors & ~clear_mask) | cpl_error;",
+     "errors <= (errors | cpl_error) & ~clear_mask;"),
+    ("ack_before_copy", "mxu_ring_node.sv",
+     "assign status_ack_toggle = status_taken;",
+     "assign status_ack_toggle = status_sync;"),
+    ("status_reset_by_core", "mxu_core_regs.sv",
+     "if (!ring_active_n) begin\n      status_toggle",
+     "if (!ring_active_n || !rst_n) begin\n      status_toggle"),
+    ("answers_responses", "mxu_ring_node.sv",
+     "request & (in_command == RING_READ)",
+     "ring_in_valid & (in_node == RING_NODE) & ~in_command[0]"),
+    ("single_stage_sync", "mxu_sync_bit.sv",
+     "assign q = stage2;",
+     "assign q = stage1;"),
+    ("reset_sync_one_stage", "mxu_reset_sync.sv",
+     "assign rst_out_n = test_mode ? rst_in_n : stage2;",
+     "assign rst_out_n = test_mode ? rst_in_n : stage1;"),
+    ("scratch_kept_in_reset", "mxu_ring_node.sv",
+     "      scratch <= 32'd0;\n",
+     ""),
+    ("ack_copy_all_bits", "mxu_ring_node.sv",
+     "REG_IRQ_ACK:    read_value = {24'd0, irq_ack};",
+     "REG_IRQ_ACK:    read_value = {24'd0, irq_ack} | scratch;"),
+    ("status_lane_count", "mxu_ring_node.sv",
+     "{20'd0, 8'd16, 4'(LANES)}",
+     "{20'd0, 8'd15, 4'(LANES)}"),
+]
+
+
+def main() -> int:
+    caught = 0
+    for name, file, original, planted in BUGS:
+        folder = WORK / name
+        shutil.rmtree(folder, ignore_errors=True)
+        shutil.copytree(ROOT / "rtl", folder)
+        path = folder / file
+        text = path.read_text()
+        if text.count(original) != 1:
+            print(f"{name:26s} NOT PLANTED, text not found")
+            continue
+        path.write_text(text.replace(original, planted))
+        result = subprocess.run([str(ROOT / "tests/unit/ring/run.sh"), str(folder), "1"],
+                                capture_output=True, text=True)
+        (folder / "result.log").write_text(result.stdout + result.stderr)
+        build_log = ROOT / "build" / "ring" / f"unit_{name}" / "build.log"
+        if "%Error" in result.stdout and "seed" not in result.stdout:
+            print(f"{name:26s} DID NOT BUILD")
+            continue
+        if result.returncode == 0:
+            print(f"{name:26s} SURVIVED")
+            continue
+        first = next((line for line in result.stdout.splitlines() if line.startswith("FAIL")), "")
+        print(f"{name:26s} caught  {first}")
+        caught += 1
+    print(f"caught {caught} of {len(BUGS)}")
+    return 0 if caught == len(BUGS) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
