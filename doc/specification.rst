@@ -294,8 +294,12 @@ The requesters of each port are listed below with their requester numbers.
 Within a port the requesters are served round-robin. Between ports, a request
 is granted only when all its banks are free in that cycle. On a conflict the
 port whose request has waited longer wins, and ties go to WP, then RP0, then
-RP1, so no port waits more than three cycles behind the others. The second
-cycle of a column write blocks its banks and the write port.
+RP1. The second cycle of a column write blocks its banks and the write port.
+A port's age is cleared when it is granted, so each other port can win
+against a waiting port at most once, and a column-write hold can fall in the
+first cycle of the wait and after each loss. A read port therefore waits at
+most five cycles and the write port at most three. Within a port a requester
+waits at most (N x (port limit + 1) - 1) cycles, with N requesters.
 
 4. Execution units
 ==================
