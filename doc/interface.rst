@@ -351,7 +351,10 @@ The regions of each opcode follow from these fields as shown below.
      - (D.x, D.y), W+1 by H+1
 
 MATMAC reads D as well as writing it. TRANSPOSE writes element (x, y) of D,
-relative to its origin, with element (y, x) of A.
+relative to its origin, with element (y, x) of A. A product element is
+accumulated in order of increasing k, each step rounded once:
+c = round(a(i, k) x b(k, j) + c), starting from +0.0 (MATMUL) or the old
+element of D (MATMAC).
 
 3.4 DMA instructions
 --------------------
@@ -474,8 +477,8 @@ instructions were accepted.
    * - ERROR_CLEAR and a new error of the same kind in the same cycle
      - The error flag stays set.
    * - An instruction and a ring write at the same time
-     - Unordered. A ring write takes effect in the core within 16 core cycles
-       after the node sends its acknowledge.
+     - Unordered. A ring write takes effect in the core, ``irq`` included,
+       within 16 core cycles after the node sends its acknowledge.
    * - DRAM accessed by other managers
      - Not ordered against the block.
 
@@ -520,7 +523,8 @@ other flit, responses included, is forwarded unchanged.
 
 A read request is answered with a read response that carries the register
 value. A write request is performed and answered with a write acknowledge that
-carries the written data. A flit may arrive in every ``ring_clk`` cycle, and
+carries the written data. A response keeps the node and index fields of its
+request. A flit may arrive in every ``ring_clk`` cycle, and
 every access takes effect, including back-to-back writes.
 
 5.2 Registers
@@ -556,7 +560,8 @@ writes to them and to read-only registers are acknowledged and ignored.
    * - 0x04
      - ERROR_CLEAR
      - WO
-     - Write 1 to clear the matching error flag of STATUS bits 22:20; reads 0
+     - Writing 1 to bit 20, 21 or 22 clears that error flag of STATUS;
+       reads 0
    * - 0x05
      - SCRATCH
      - RW
@@ -602,7 +607,8 @@ request reached the node.
      - 0
    * - 31:24
      - issued
-     - Count of instructions issued by the dispatcher, modulo 256
+     - Count of instructions taken from the queue by the dispatcher, NOP and
+       illegal ones included, modulo 256
 
 6. Interrupt
 ============
@@ -631,18 +637,21 @@ The two reset pins act independently.
        ``*ready`` output and ``irq`` are low. The queue is emptied, every unit
        stops, outstanding AXI transactions are abandoned (the interconnect is
        reset with the core domain), the completion and acknowledge counts and
-       the error flags are cleared. Cache windows that no instruction was
-       writing keep their contents; windows being written are undefined. The
-       ring registers are not changed, and ring accesses keep working.
-       ``instr_ready`` rises at the second rising edge of ``clk`` after
-       ``rst_n`` rises.
+       the error flags and the issued count are cleared. Cache windows that
+       no instruction was writing keep their contents; windows being written
+       are undefined. The ring registers are not changed, and ring accesses
+       keep working. ``instr_ready`` rises after the second rising edge of
+       ``clk`` after ``rst_n`` rises, so the first instruction can be
+       transferred at the third.
    * - ``ring_rst_n`` low
      - From the falling edge, ``ring_out_valid`` is low and incoming flits are
        dropped. IRQ_ACK (its ring copy), SCRATCH and the STATUS snapshot return
        to 0. The core keeps running and ignores the ring until the ring reset
-       ends; its own copy of the acknowledge count is not changed. The node
-       accepts flits from the second rising edge of ``ring_clk`` after
-       ``ring_rst_n`` rises.
+       ends; its own copy of the acknowledge count is not changed. The first
+       flit that the node accepts is the one sampled at the third rising edge
+       of ``ring_clk`` after ``ring_rst_n`` rises. ``ring_rst_n`` must stay
+       low across at least one rising edge of ``ring_clk``. STATUS reads 0
+       until the first snapshot after the reset arrives, within 200 ns.
 
 In ``test_mode`` both internal resets follow their pins directly, so that scan
 controls them.
