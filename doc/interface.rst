@@ -192,7 +192,9 @@ never exceed 16 beats.
 
 An instruction is transferred on a rising edge of ``clk`` where ``instr_valid``
 and ``instr_ready`` are both high. ``instr_ready`` is high while the
-16-entry queue has room and the core domain is out of reset. ``instr_data``
+16-entry queue has room and the core domain is out of reset. The
+dispatcher's decode stage holds one more instruction, so up to 17 are
+accepted while the head is held. ``instr_data``
 must be stable while ``instr_valid`` is high and ``instr_ready`` is low, as in
 AXI4-Stream. Instructions are executed as section 4 describes, and each one
 completes exactly once.
@@ -586,7 +588,8 @@ request reached the node.
      - Count of completed instructions with the interrupt flag, modulo 256
    * - 12:8
      - queue
-     - Instructions in the queue, 0 to 16
+     - Instructions in the queue, 0 to 16, not counting the one in the
+       dispatcher's decode stage
    * - 17:13
      - busy
      - Units with an instruction in flight: load, store, lanes, divider, copy

@@ -340,7 +340,9 @@ only four accumulators). The target is then 18,200 cycles.
 ------------------------------------------
 
 ADD, SUB and MUL read one window of each source (A on RP0, B on RP1, window
-order) and write one window, with LANES elements per cycle. Add is
+order) and write one window. Both reads use all eight banks, so they are
+granted in different cycles, and a window takes 9 cycles at two lanes and 7
+at four. Add is
 a * 1.0 + b, subtract a * 1.0 + (-b), and multiply a * b + (-0.0), so the
 signs of zero are those of IEEE add and multiply. The lanes never stall: the
 sequencer issues a window only when space in the result buffers is
@@ -414,10 +416,11 @@ cache write. A completion clears the whole table row of its unit.
 5.3 Pipeline
 ------------
 
-The dispatcher has two stages. Stage 1 decodes the head into its regions, its
-DRAM range (with the range end computed by a small multiplier) and its
-legality, registered when the head changes. Stage 2 compares the decoded head
-against the in-flight table (one row per unit with valid bits for A, B, D and
+The dispatcher has two stages. Stage 1 takes the head from the queue and
+decodes it into its regions and its DRAM range (the range end is built from
+carry-save rows and a carry-select adder), registered when the head changes.
+Stage 2 checks legality (opcode, grid bounds, self-overlap), compares the
+decoded head against the in-flight table (one row per unit with valid bits for A, B, D and
 the DRAM range) and issues. The table row is written at the issue edge, so
 the compare in the next cycle sees it without a bypass; release and completion
 pulses clear table bits at the next edge. The hazard rule and this pipeline

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 `ifndef MXU_LANES
-`define MXU_LANES 4
+`define MXU_LANES 2
 `endif
 
 package mxu_pkg;
