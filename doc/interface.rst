@@ -472,6 +472,13 @@ instructions were accepted.
        separate regions.
    * - Any other self-overlap
      - Illegal, section 3.5.
+   * - A later instruction writes a region that an earlier one only reads
+     - The later one waits for the release of that source, which comes at
+       the earlier one's last read, so the later one can complete first. A
+       completion is no proof that an earlier reader has finished.
+   * - NOP with the interrupt flag
+     - Completes when it is issued; it is not a fence for earlier
+       instructions.
    * - Completions of two units in one cycle
      - Both are counted.
    * - IRQ_ACK write and a flagged completion in the same cycle

@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -14,7 +15,7 @@ from mxu_model import (                                        # noqa: E402
     NOP, LOAD, STORE, MATMUL, MATMAC, ADD, SUB, MUL, DIV, COPY, TRANSPOSE, FILL, IDENTITY,
     REG_ID, REG_CAPABILITY, REG_STATUS, REG_IRQ_ACK, REG_ERROR_CLEAR, REG_SCRATCH, ID_VALUE,
     RESP_EXOKAY, RESP_SLVERR, RESP_DECERR, BEAT, MASK32,
-    MxuModel, Decoded, background, compute_word, fill_word, dma_word)
+    NAMES, MxuModel, Decoded, background, compute_word, fill_word, dma_word)
 
 COMMAND = "python3 model/gen_cases.py"
 
@@ -55,6 +56,7 @@ STEP_SAVE_STATUS = 0x13
 STEP_GAPS = 0x16
 STEP_WAIT_IRQ = 0x17
 STEP_RING_FLIT = 0x18
+STEP_READ_SPAN = 0x19
 
 FIGURE_MATMUL, FIGURE_COPY_LONG, FIGURE_COPY_SHORT = 1, 2, 3
 
@@ -329,6 +331,14 @@ class Run:
         self.instr(word | (1 << 59), measure=figure)
         limit = self.lanes_limit if figure == FIGURE_MATMUL else 0
         self.step(STEP_MEASURE, a=figure << 8, arg=limit)
+
+    def read_span(self, word, minimum):
+        """Issue a flagged LOAD alone; irq must rise no sooner than minimum cycles after its first R beat."""
+        self.drain()
+        self.ack()
+        self.instr(word | (1 << 59), measure=1)
+        self.step(STEP_READ_SPAN, b=minimum)
+        self.estimate += 2000
 
     def capability(self):
         self.step(STEP_CAPABILITY)
@@ -659,6 +669,18 @@ def run_orders(run):
         run.instr(fill_word(0x3F800000 + number, width=4, height=1, d=(8, 12 + number % 4)))
         run.instr(compute_word(MUL, width=2, height=2, d=(0, 4 + 2 * (number % 2)), a=(8, 8), b=(10, 8)))
     run.instr(dma_word(STORE, run.address(0xE8000), column=1, pitch=16, x=0, y=0, width=12, height=4))
+
+    # one-beat column bursts: lines of both bank halves alternate, and each
+    # column write still holds the write port for two cycles
+    run.mem_mode(ar=0, aw=0, w=0, r_gap=0, r_delay=(0, 0), b_delay=(0, 2))
+    run.read_span(dma_word(LOAD, run.address(0x7F000), column=1, pitch=1, x=0, y=15, width=16, height=1),
+                  2 * 64 - 2)
+
+    # divider windows finishing while column loads hold the write port every other cycle
+    run.instr(compute_word(DIV, width=4, height=1, d=(8, 4), a=(0, 0), b=(4, 0)))
+    for _ in range(3):
+        run.instr(dma_word(LOAD, run.address(0x50000), column=1, pitch=16, x=0, y=8, width=16, height=4))
+    run.mem_mode(ar=25, aw=25, w=25, r_gap=15, r_delay=(1, 10), b_delay=(1, 10))
     run.store_cache(0xF0000)
     run.finish()
 
@@ -812,6 +834,36 @@ def run_dma_order(run):
     run.instr(dma_word(LOAD, run.address(0x9C000), pitch=4, x=0, y=0, width=4, height=2))
     run.instr(compute_word(TRANSPOSE, width=2, height=2, d=(14, 14), a=(0, 0)))
     run.instr(compute_word(MATMAC, width=2, height=2, depth=2, d=(14, 14), a=(6, 0), b=(0, 2)))
+
+    # later writers into the sources of a running instruction, on the windows it reads last
+    run.drain()
+    run.mem_mode(ar=0, aw=0, w=0, r_gap=0, r_delay=(0, 2), b_delay=(0, 2))
+    load_matrix(run, 0xB0000, 0, 0, 8, 8)
+    load_matrix(run, 0xB8000, 8, 0, 8, 8)
+    run.drain()
+    sources = [
+        compute_word(MATMUL, width=4, height=4, depth=4, d=(0, 8), a=(0, 0), b=(8, 0)),
+        dma_word(LOAD, run.address(0xBC000), pitch=4, x=3, y=3, width=1, height=1),
+        compute_word(COPY, width=4, height=1, d=(8, 3), a=(12, 12)),
+        compute_word(MATMAC, width=2, height=2, depth=4, d=(4, 8), a=(4, 0), b=(12, 0)),
+        fill_word(0xC0A00000, width=2, height=4, d=(12, 0)),
+        compute_word(TRANSPOSE, width=4, height=2, d=(4, 0), a=(14, 4)),
+        compute_word(SUB, width=4, height=4, d=(8, 8), a=(0, 4), b=(4, 4)),
+        dma_word(LOAD, run.address(0xBD000), column=1, pitch=16, x=3, y=7, width=1, height=1),
+        compute_word(TRANSPOSE, width=4, height=4, d=(4, 4), a=(12, 4)),
+        compute_word(DIV, width=2, height=2, d=(12, 12), a=(0, 12), b=(2, 12)),
+        dma_word(LOAD, run.address(0xBE000), pitch=4, x=1, y=13, width=1, height=1),
+        fill_word(0x40400000, width=2, height=2, d=(2, 12)),
+        compute_word(COPY, width=4, height=4, d=(8, 12), a=(4, 12)),
+        compute_word(ADD, width=2, height=2, d=(6, 14), a=(0, 0), b=(8, 0)),
+        dma_word(LOAD, run.address(0xBE400), pitch=8, x=4, y=12, width=2, height=2),
+        dma_word(STORE, run.address(0xBF000), pitch=16, x=0, y=8, width=4, height=4),
+        fill_word(0x3F000000, width=1, height=1, d=(3, 11)),
+        compute_word(MUL, width=2, height=2, d=(0, 8), a=(0, 0), b=(8, 0)),
+    ]
+    for word in sources:
+        assert Decoded(word).legal()
+        run.instr(word)
     run.store_cache(0xE0000)
     run.finish()
 
@@ -1102,15 +1154,6 @@ def run_stream(run, seed, count, hazard_cases=None):
     run.preload_range(run.address(area), run.address(area + 0x4000), lambda: random_value(generator))
     run.instr(dma_word(LOAD, run.address(0x00000), pitch=16, x=0, y=0, width=16, height=16))
 
-    # counterexample sequences of the protocol models, when given
-    for name, words in hazard_cases or []:
-        for word in words:
-            decoded = Decoded(word)
-            if decoded.opcode in (LOAD, STORE):
-                word = (word & ~MASK32) | ((run.address(area + ((word << 4) & 0x3FF0)) >> 4) & MASK32)
-            run.instr(word)
-        run.drain()
-
     hot = [(generator.randint(0, 12), generator.randint(0, 12)) for _ in range(4)]
     for number in range(count):
         if number % 20 == 19:
@@ -1133,24 +1176,192 @@ def run_stream(run, seed, count, hazard_cases=None):
     run.drain()
     run.ack()
     run.store_cache(0x40000)
+
+    # scenarios of the protocol models, when given, after the stream so that it runs the same without them
+    if hazard_cases:
+        replay_hazard_cases(run, hazard_cases)
     run.finish()
 
 
+# ----------------------------------------------------------------------------
+# Protocol model scenarios
+# ----------------------------------------------------------------------------
+
+# DRAM of the replay: the cache image loaded before each case, one 4 KB page
+# per case for its own range (0x1000 to 0x10FF in the file), and the results.
+HAZARD_IMAGE = 0x80000
+HAZARD_PAGES = 0x90000
+HAZARD_RESULTS = 0xA0000
+HAZARD_FILE_BASE = 0x1000
+HAZARD_FILE_SPAN = 0x100
+
+HAZARD_KEYS = ("from", "axi", "bank", "timing", "instr", "expect")
+
+
+class HazardCase:
+    def __init__(self, name):
+        self.name = name
+        self.fields = {key: [] for key in HAZARD_KEYS}
+
+
 def read_hazard_cases(path):
-    """Cases as 'case NAME' lines, each followed by 16-digit instruction words."""
+    """Cases from 'case NAME' to 'end', with one keyword per line and indented continuations."""
     cases = []
+    case, key = None, None
     with open(path) as stream:
-        for line in stream:
-            text = line.split("#")[0].split("//")[0].strip()
-            if not text:
+        for number, line in enumerate(stream, 1):
+            where = f"{path}:{number}"
+            text = line.split("#")[0].rstrip()
+            if not text.strip():
                 continue
-            if text.startswith("case"):
-                cases.append((text[4:].strip(), []))
+            if line[0] in " \t":
+                if case is None or key not in ("from", "expect"):
+                    raise ValueError(f"{where}: continuation outside a from or expect line")
+                case.fields[key][-1] += " " + text.strip()
+                continue
+            word, _, rest = text.partition(" ")
+            rest = rest.strip()
+            if word == "case":
+                if case is not None:
+                    raise ValueError(f"{where}: case {rest} starts inside case {case.name}")
+                case, key = HazardCase(rest), None
+            elif word == "end":
+                if case is None:
+                    raise ValueError(f"{where}: end outside a case")
+                cases.append(case)
+                case, key = None, None
+            elif word in HAZARD_KEYS and case is not None:
+                key = word
+                case.fields[key].append(rest)
             else:
-                if not cases:
-                    cases.append(("unnamed", []))
-                cases[-1][1].append(int(text.replace("_", ""), 16))
+                raise ValueError(f"{where}: unknown line '{text.strip()}'")
+    if case is not None:
+        raise ValueError(f"{path}: case {case.name} has no end")
     return cases
+
+
+REGION = r"\((\d+),(\d+) (\d+)x(\d+)\)"
+
+
+def hazard_regions_of(text):
+    return [tuple(int(value) for value in match) for match in re.findall(REGION, text)]
+
+
+def hazard_regions(case):
+    regions = [region for text in case.fields["instr"] for region in hazard_regions_of(text)]
+    return regions or [(0, 0, 1, 1)]
+
+
+def hazard_word(text):
+    """Instruction word of an 'instr' line in the notation of the case listings."""
+    name, _, rest = text.partition(" ")
+    opcode = NAMES.index(name)
+    irq = int(re.search(r"irq=(\d)", text).group(1))
+    if opcode in (LOAD, STORE):
+        fields = re.fullmatch(r"(row|col) addr=0x([0-9A-F]+) pitch=(\d+) region=" + REGION + r" irq=\d", rest)
+        if not fields or int(fields.group(3)) % BEAT:
+            raise ValueError(f"'{text}' is not a LOAD or STORE of the listings")
+        x, y, width, height = (int(value) for value in fields.groups()[3:])
+        word = dma_word(opcode, int(fields.group(2), 16), irq=irq, column=int(fields.group(1) == "col"),
+                        pitch=int(fields.group(3)) // BEAT, x=x, y=y, width=width, height=height)
+    elif opcode == FILL:
+        fields = re.fullmatch(r"d=" + REGION + r" value=0x([0-9A-F]{8}) irq=\d", rest)
+        if not fields:
+            raise ValueError(f"'{text}' is not a FILL of the listings")
+        x, y, width, height = (int(value) for value in fields.groups()[:4])
+        word = fill_word(int(fields.group(5), 16), irq, width, height, (x, y))
+    elif opcode == NOP or opcode >= 0xD:
+        word = (opcode << 60) | (irq << 59)
+    else:
+        regions = hazard_regions_of(rest)
+        (x, y, width, height), sources = regions[0], regions[1:]
+        depth = sources[0][2] if opcode in (MATMUL, MATMAC) else 1
+        a = sources[0][:2] if sources else (0, 0)
+        b = sources[1][:2] if len(sources) > 1 else (0, 0)
+        word = compute_word(opcode, irq, width, height, depth, (x, y), a, b)
+
+    # the word must describe itself exactly as the line does
+    if Decoded(word).describe() != " ".join(text.split()):
+        raise ValueError(f"'{text}' reads back as '{Decoded(word).describe()}'")
+    return word
+
+
+def hazard_memory(run, text):
+    settings = {"r_delay": 2, "w_stall": 0, "b_delay": 2}
+    for token in text.split():
+        field, _, value = token.partition("=")
+        if field == "write_at_b":
+            continue
+        if field not in settings:
+            raise ValueError(f"unknown AXI setting '{token}'")
+        settings[field] = int(value)
+
+    # The memory model stalls W at random: a mean wait of n cycles is a chance of n / (n + 1).
+    stall = min(97, round(100 * settings["w_stall"] / (settings["w_stall"] + 1)))
+    run.mem_mode(ar=0, aw=0, w=stall, r_gap=0, r_delay=(settings["r_delay"],) * 2,
+                 b_delay=(settings["b_delay"],) * 2)
+    return settings
+
+
+def hazard_page_word(run, word, page):
+    """The word with its DRAM range moved from 0x1000 to 0x10FF into the case's own page."""
+    decoded = Decoded(word)
+    if decoded.opcode not in (LOAD, STORE):
+        return word
+    low, high = decoded.dram_range()
+    if not HAZARD_FILE_BASE <= low < high <= HAZARD_FILE_BASE + HAZARD_FILE_SPAN:
+        raise ValueError(f"'{decoded.describe()}': DRAM range outside 0x1000 to 0x10FF")
+    address = run.address(page + low - HAZARD_FILE_BASE)
+    return (word & ~MASK32) | (address >> 4)
+
+
+def replay_hazard_cases(run, cases):
+    """Each case on a freshly loaded cache and DRAM page, then its windows stored and compared."""
+    image = []
+    while len(image) < 4096:
+        value = matrix_value(run.random)
+        if value not in image:
+            image.append(value)
+    run.preload_words(run.address(HAZARD_IMAGE), image)
+    for number, case in enumerate(cases):
+        page = HAZARD_PAGES + 0x1000 * number
+        run.preload_range(run.address(page), run.address(page + HAZARD_FILE_SPAN))
+        timing = " ".join(case.fields["timing"]) or "back to back"
+        offsets = [None]
+        sweep = re.search(r"written (\d+) to (\d+) cycles after", timing)
+        if sweep:
+            offsets = list(range(int(sweep.group(1)), int(sweep.group(2)) + 1))
+        elif timing not in ("back to back", "both queued before the first is decoded",
+                            "both written before the first is decoded", "single instruction, queue empty after it"):
+            raise ValueError(f"case {case.name}: unknown timing '{timing}'")
+        notes = [f"bank denial '{text}' not applied" for text in case.fields["bank"]]
+        if any("write_at_b" in text for text in case.fields["axi"]):
+            notes.append("write_at_b: W data is visible at its beat, and an AR over an unanswered write fails")
+        run.listing.append(f"# case {case.name}" + "".join(f"; {note}" for note in notes))
+
+        for offset in offsets:
+            run.gaps(0)
+            run.mem_mode(ar=0, aw=0, w=0, r_gap=0, r_delay=(0, 2), b_delay=(0, 2))
+            run.instr(dma_word(LOAD, run.address(HAZARD_IMAGE), pitch=16, x=0, y=0, width=16, height=16))
+            run.drain()
+            run.ack()
+            settings = hazard_memory(run, " ".join(case.fields["axi"]))
+            words = [hazard_page_word(run, hazard_word(text), page) for text in case.fields["instr"]]
+            for position, word in enumerate(words):
+                if position == 1 and offset is not None:
+                    run.delay(offset)
+                run.instr(word)
+
+            # a NOP is no fence: its flagged completion comes well before the LOAD's first R beat
+            if any("completion is counted while" in text for text in case.fields["expect"]):
+                if settings["r_delay"] < 30:
+                    raise ValueError(f"case {case.name}: an R delay of 30 cycles or more is needed")
+                run.wait_irq(True, settings["r_delay"] * 2 // 3)
+            run.drain()
+            run.ack()
+
+            rows = max(region[1] + region[3] for region in hazard_regions(case))
+            store_region(run, HAZARD_RESULTS + 0x4000 * number, 0, 0, 16, min(rows, 16))
 
 
 # ============================================================================
@@ -1184,9 +1395,9 @@ def main():
     runs = list(RUNS)
     runs.append(("stream_1", 10, 0x3A5B, lambda run: run_stream(run, 101, 250), "Random stream, seed 101."))
     runs.append(("stream_2", 11, 0x9D21, lambda run: run_stream(run, 202, 250, hazard_cases[:half]),
-                 "Random stream, seed 202" + (", after protocol counterexamples." if hazard_cases else ".")))
+                 "Random stream, seed 202" + (", after protocol model scenarios." if hazard_cases else ".")))
     runs.append(("stream_3", 12, 0xBEEF, lambda run: run_stream(run, 303, 250, hazard_cases[half:]),
-                 "Random stream, seed 303" + (", after protocol counterexamples." if hazard_cases else ".")))
+                 "Random stream, seed 303" + (", after protocol model scenarios." if hazard_cases else ".")))
 
     for name, seed, segment, program, description in runs:
         if arguments.only and name not in arguments.only:

@@ -29,6 +29,7 @@ module hillstar_mxu_tb;
   localparam int STEP_GAPS        = 'h16;
   localparam int STEP_WAIT_IRQ    = 'h17;
   localparam int STEP_RING_FLIT   = 'h18;
+  localparam int STEP_READ_SPAN   = 'h19;
 
   localparam logic [7:0] REG_ID          = 8'h00;
   localparam logic [7:0] REG_CAPABILITY  = 8'h01;
@@ -443,6 +444,28 @@ module hillstar_mxu_tb;
                      design_lanes));
   endtask
 
+  // The measured LOAD cannot complete sooner than its cache writes allow after
+  // its first R beat, because every column write holds the write port for two
+  // cycles.
+  task automatic do_read_span();
+    longint start;
+    longint first_beat;
+    longint cycles;
+    wait (accepted[measured_index]);
+    start = accept_cycle[measured_index];
+    if (irq_before || irq_rise_cycle > start)
+      fail($sformatf("irq already high when the measured instruction %0d was accepted", measured_index));
+    do @(posedge clk); while (!(axi_rvalid && axi_rready));
+    first_beat = cycle;
+    wait (irq_rise_cycle > start);
+    cycles = irq_rise_cycle - first_beat;
+    $display("instruction %0d: %0d cycles from its first R beat to irq, at least %0d expected",
+             measured_index, cycles, step_b);
+    if (cycles < step_b)
+      fail($sformatf("instruction %0d completed %0d cycles after its first R beat, below %0d",
+                     measured_index, cycles, step_b));
+  endtask
+
   task automatic do_core_reset();
     logic [31:0] data;
     logic [31:0] scratch;
@@ -545,6 +568,8 @@ module hillstar_mxu_tb;
       end
 
       STEP_MEASURE: do_measure();
+
+      STEP_READ_SPAN: do_read_span();
 
       STEP_DELAY: repeat (step_b) @(posedge clk);
 
