@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# Makefile  Hillstar-MXU build, test and sign-off targets
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+BUILD        ?= build
+CONFIG       := signoff/hillstar_mxu.toml
+THREADS      ?= 8
+
+export TMPDIR := /tmp
+
+.PHONY: all test unit lint cases model signoff signoff-checks views clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Fragments by area
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+include flow/backend.mk
+include tb/bench.mk
+include model/model.mk
+include tests/unit/unit.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The CI gate: model self-test, unit benches, sign-off function checks with
+# mutants, the flow through placement with its early checks, the floorplan
+# check.
+test: lint unit
+	$(PYTHON) model/fp32.py --self-test
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	$(MAKE) place flow-check
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.odb
+
+PYTHON ?= python3
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-MULTITOP --top-module hillstar_mxu \
+	    $$(ls rtl/mxu_pkg.sv) $$(ls rtl/*.sv | grep -v mxu_pkg.sv) \
+	    $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+clean:
+	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean build
+# ----------------------------------------------------------------------------
+
+# Every stage to GDS, the hand-off views, the project's own checks and the
+# full sign-off. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) finish views
+	$(MAKE) checks
+	$(MAKE) signoff-run

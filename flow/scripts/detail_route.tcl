@@ -1,0 +1,31 @@
+# -----------------------------------------------------------------------------
+# detail_route.tcl  Detailed routing and extracted timing
+# -----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/backend_setup.tcl
+tree_built
+if {![grt::have_routes]} { error "[ord::get_db_block] has no global routes" }
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -output_maze $::env(BACKEND_BUILD)/maze.log \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $reports/5_route_antennas.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build/5_route.odb
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BACKEND_BUILD)/5_route.spef
+dict for {corner tag} $corner_tags {
+  read_spef -corner $corner $::env(BACKEND_BUILD)/5_route.spef
+}
+report_stage 5_route
