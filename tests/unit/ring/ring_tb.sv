@@ -22,7 +22,7 @@ module ring_tb;
 
   localparam logic [5:0]  THIS_NODE           = 6'd1;
   localparam logic [31:0] EXPECTED_ID         = 32'h4D58_5531;
-  localparam logic [31:0] EXPECTED_CAPABILITY = 32'h0000_0104;
+  localparam logic [31:0] EXPECTED_CAPABILITY = {20'd0, 8'd16, 4'(mxu_pkg::LANES)};
 
   logic clk      = 1'b0;
   logic ring_clk = 1'b0;
