@@ -146,12 +146,16 @@ module mxu_copy
   // ==========================================================================
 
   // A buffer entry is claimed when its read is requested and freed when its
-  // write is granted, so a stalled write stops new reads.
+  // write is granted, so a stalled write stops new reads. The entries form a
+  // ring with registered pointers. The write grant is late in the cycle, so it
+  // moves only the head pointer and never the 512-bit entries.
   logic [3:0] return_valid;
   logic       landing;
   logic [1:0] buffer_filled;
-  logic [1:0] landing_slot;
+  logic [1:0] head;
+  logic [1:0] tail;
   logic       load_write;
+  logic       diagonal;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,20 +165,53 @@ module mxu_copy
     end
   end
 
-  assign landing      = return_valid[3];
-  assign landing_slot = buffer_filled - {1'b0, write_grant};
+  assign landing = return_valid[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else if (issue_valid) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (write_grant & ~mode_generate) begin
+        head <= (head == 2'(BUFFER_WINDOWS - 1)) ? 2'd0 : head + 2'd1;
+      end
+      if (landing) begin
+        tail <= (tail == 2'(BUFFER_WINDOWS - 1)) ? 2'd0 : tail + 2'd1;
+      end
+    end
+  end
 
   logic [BUFFER_WINDOWS-1:0][511:0] buffer;
-  logic [511:0]                     pattern;
-  logic [3:0]                       write_col;
-  logic [3:0]                       write_row;
 
-  // generated window: the fill value, or 1.0 on the diagonal of D
+  for (genvar entry = 0; entry < BUFFER_WINDOWS; entry++) begin : g_buffer
+    logic         entry_clk;
+    logic [511:0] value;
+
+    mxu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (landing & (tail == 2'(entry))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= rd_data;
+    end
+
+    assign buffer[entry] = value;
+  end
+
+  // Generated window: the fill value, or 1.0 on the diagonal of D
+  logic [511:0] pattern;
+
   always_comb begin
     for (int slot = 0; slot < 16; slot++) begin
       if (!mode_identity) begin
         pattern[32*slot +: 32] = fill_value;
-      end else if ((slot % 5 == 0) && (write_col == write_row)) begin
+      end else if ((slot % 5 == 0) && diagonal) begin
         pattern[32*slot +: 32] = FP_ONE;
       end else begin
         pattern[32*slot +: 32] = FP_ZERO;
@@ -182,49 +219,14 @@ module mxu_copy
     end
   end
 
-  // The head entry drives wr_data. Entries move down when the head is written.
-  for (genvar entry = 0; entry < BUFFER_WINDOWS; entry++) begin : g_buffer
-    logic         entry_clk;
-    logic         entry_land;
-    logic         entry_shift;
-    logic         entry_enable;
-    logic [511:0] entry_next;
-    logic [511:0] value;
-
-    assign entry_land  = landing & (landing_slot == 2'(entry));
-    assign entry_shift = write_grant & (entry < BUFFER_WINDOWS - 1);
-
-    if (entry == 0) begin : g_head
-      assign entry_enable = entry_land | entry_shift | (mode_generate & load_write);
-      assign entry_next   = mode_generate ? pattern : (entry_land ? rd_data : buffer[entry+1]);
-    end else if (entry < BUFFER_WINDOWS - 1) begin : g_middle
-      assign entry_enable = entry_land | entry_shift;
-      assign entry_next   = entry_land ? rd_data : buffer[entry+1];
-    end else begin : g_tail
-      assign entry_enable = entry_land;
-      assign entry_next   = rd_data;
-    end
-
-    mxu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_enable),
-      .test_enable (test_enable),
-      .gclk        (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      value <= entry_next;
-    end
-
-    assign buffer[entry] = value;
-  end
-
-  assign wr_data = buffer[0];
+  assign wr_data = mode_generate ? pattern : buffer[head];
 
   // ==========================================================================
   // Writes
   // ==========================================================================
 
+  logic [3:0] write_col;
+  logic [3:0] write_row;
   logic       write_more;
   logic       write_final;
   logic       head_ready;
@@ -269,8 +271,9 @@ module mxu_copy
 
   always_ff @(posedge clk) begin
     if (load_write) begin
-      wr_wx <= dst_x + write_col;
-      wr_wy <= dst_y + write_row;
+      wr_wx    <= dst_x + write_col;
+      wr_wy    <= dst_y + write_row;
+      diagonal <= write_col == write_row;
     end
   end
 
