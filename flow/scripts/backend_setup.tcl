@@ -100,6 +100,16 @@ proc read_constraints {} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
+# The functional constraints hold test_mode at 0, and repair_design skips a
+# net under case analysis. The case is lifted for electrical repair only, so
+# the long test_mode net to the banks and reset synchronizers gets buffers
+# while timing repair still sees the functional mode.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc tree_built {} {
   set ::clock_tree_built 1
   read_constraints

@@ -35,7 +35,12 @@ foreach region [$block getRegions] {
 # Electrical repair on placement parasitics
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# test_mode is held at 0 by case analysis, which repair_design skips. The
+# case is lifted for electrical repair only.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Legal placement
 detailed_placement

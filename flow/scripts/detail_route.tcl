@@ -13,6 +13,15 @@ detailed_route \
   -output_maze $::env(BACKEND_BUILD)/maze.log \
   -droute_end_iter 64 \
   -verbose 1
+
+# Antennas left by the router get diodes and one more routing pass
+if {[check_antennas -report_file $reports/5_route_antennas_first.rpt]} {
+  repair_antennas -ratio_margin 10
+  detailed_route \
+    -output_drc $reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
 check_antennas -report_file $reports/5_route_antennas.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 

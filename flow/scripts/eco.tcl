@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_electrical
 allow_slvt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 lvt_only

@@ -19,7 +19,7 @@ report_stage 5_1_grt_before_repair
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
@@ -34,6 +34,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+repair_antennas -iterations 3 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports/5_1_grt_antennas.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
