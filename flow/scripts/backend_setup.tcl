@@ -81,6 +81,14 @@ proc allow_slvt {} {
   unset_dont_use {*_ASAP7_75t_SL}
   set_dont_use $base_dont_use
 }
+
+# Hold repair may use the LVT delay cells, which the platform bars with the
+# other xp67 cells. One delay cell replaces two or three buffers on a
+# scan shift path.
+proc hold_cells {} {
+  lvt_only
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+}
 lvt_only
 
 # -----------------------------------------------------------------------------

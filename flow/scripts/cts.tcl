@@ -122,9 +122,10 @@ repair_electrical
 # SLVT is allowed for setup repair only. Hold buffers stay LVT.
 allow_slvt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-lvt_only
+hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+lvt_only
 
 detailed_placement
 check_placement -verbose

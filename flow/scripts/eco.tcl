@@ -34,9 +34,10 @@ global_route -start_incremental
 repair_electrical
 allow_slvt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-lvt_only
+hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+lvt_only
 
 # Cells present before stay where they are unless resized.
 set locked {}

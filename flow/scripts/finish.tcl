@@ -55,34 +55,5 @@ dict for {corner tag} $corner_tags {
 }
 report_stage 6_final
 
-# Register clock arrivals per clock and corner, banks listed apart
-set clock_report [open $reports/6_final_clocks.rpt w]
-puts $clock_report [format "%-8s %-10s %-6s %9s %9s %9s %9s %9s" \
-  kind clock corner count min_ps max_ps mean_ps skew_ps]
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set times {}
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] }
-  }
-  dict for {corner values} $times {
-    set low  [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $clock_report [format "%-8s %-10s %-6s %9d %9.1f %9.1f %9.1f %9.1f" \
-      registers $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
-  }
-}
-foreach pin [sta::all_registers -clock_pins] {
-  set inst [$pin instance]
-  if {[[$inst cell] name] ni [::clock_arrival::macros]} continue
-  set vertex [lindex [$pin vertices] 0]
-  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-    dict for {corner time} $corners {
-      set value [sta::time_sta_ui $time]
-      puts $clock_report [format "%-8s %-10s %-6s %9d %9.1f %9.1f %9.1f %9.1f" \
-        bank:[sta::get_full_name $pin] $clock $corner 1 $value $value $value 0]
-    }
-  }
-}
-close $clock_report
-puts [exec cat $reports/6_final_clocks.rpt]
+set clock_report_file $reports/6_final_clocks.rpt
+source $flow_dir/scripts/clock_report.tcl

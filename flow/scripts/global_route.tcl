@@ -27,9 +27,10 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 estimate_parasitics -global_routing
 allow_slvt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-lvt_only
+hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+lvt_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
