@@ -106,10 +106,10 @@ $(VIEWS_BUILD)/%.sdc: $(FLOW_DIR)/constraints/%.sdc
 # -----------------------------------------------------------------------------
 # Layout and netlist checks
 # -----------------------------------------------------------------------------
-checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v
+checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).lef
 	$(OPENROAD) -python -exit -no_init scripts/check_layout.py \
 	  --odb $(FLOW_BUILD)/final.odb --timing $(BACKEND_BUILD)/reports/6_final_clocks.rpt \
-	  --settings $(FLOW_DIR)/settings
+	  --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --settings $(FLOW_DIR)/settings
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VIEWS_BUILD)/$(DESIGN_TOP).v \
 	  --top $(DESIGN_TOP) --work $(BACKEND_BUILD)/scan_sim
 	scripts/four_state_sim.sh $(VIEWS_BUILD)/$(DESIGN_TOP).v $(BACKEND_BUILD)/four_state

@@ -2,7 +2,7 @@
 # check_layout.py  Layout rules that sign-off does not measure
 # -----------------------------------------------------------------------------
 # Run as: openroad -python -exit -no_init scripts/check_layout.py --odb FILE
-#         --timing FILE --settings flow/settings
+#         --timing FILE --lef FILE --settings flow/settings
 import argparse
 import os
 import re
@@ -12,7 +12,8 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
-parser.add_argument("--timing", required=True, help="report_clock_latency output of the final layout")
+parser.add_argument("--timing", required=True, help="clock arrival report of the finish stage")
+parser.add_argument("--lef", required=True, help="abstract of the block")
 parser.add_argument("--settings", required=True)
 parser.add_argument("--max-slvt-pct", type=float, default=32.0)
 parser.add_argument("--max-skew-pct", type=float, default=5.0)
@@ -42,37 +43,54 @@ with open(args.settings) as handle:
         match = re.match(r"^\s*([A-Z_]+)\s*[?:]?=\s*(\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
-for key in ("RESERVED_LAYER", "RESERVED_OFFSET_UM", "RESERVED_PITCH_UM", "RESERVED_EVERY"):
+for key in ("RESERVED_LAYER", "RESERVED_OFFSET_UM", "RESERVED_PITCH_UM", "RESERVED_EVERY", "PLACE_DENSITY",
+            "BANK_HALO_UM"):
     if key not in settings:
-        sys.exit(f"check_layout: {args.settings} has no {key}")
+        sys.exit(f"check_layout: FAIL {args.settings} has no {key}")
 
-for path in (args.odb, args.timing, args.settings):
-    if not os.path.isfile(path):
-        sys.exit(f"check_layout: no file {path}")
+# A missing report fails its own section, and the other sections still run.
+if not os.path.isfile(args.odb):
+    sys.exit(f"check_layout: FAIL no file {args.odb}")
 db = odb.dbDatabase.create()
 if odb.read_db(db, args.odb) is None or db.getChip() is None:
-    sys.exit(f"check_layout: cannot read {args.odb}")
+    sys.exit(f"check_layout: FAIL cannot read {args.odb}")
 block = db.getChip().getBlock()
 tech = db.getTech()
 dbu = tech.getDbUnitsPerMicron()
 die = block.getDieArea()
 
 # -----------------------------------------------------------------------------
-# SLVT share
+# Utilization and SLVT share
 # -----------------------------------------------------------------------------
-physical_only = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+# Utilization is the standard-cell area over the core less the banks and
+# their halos, as at the start of placement. Repair and the clock tree may
+# raise it up to the placement density.
+physical_only = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+halo = float(settings["BANK_HALO_UM"])
 cells = 0
 slvt = 0
+cell_area = 0.0
+keepout = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or physical_only.match(master.getName()):
+    if master.isBlock():
+        keepout += (master.getWidth() / dbu + 2 * halo) * (master.getHeight() / dbu + 2 * halo)
+        continue
+    if master.getType() in physical_only:
         continue
     cells += 1
+    cell_area += master.getWidth() * master.getHeight() / dbu**2
     if master.getName().endswith("_ASAP7_75t_SL"):
         slvt += 1
-if cells == 0:
-    fail("no standard cells in the database")
+core = block.getCoreArea()
+free_area = core.dx() * core.dy() / dbu**2 - keepout
+if cells == 0 or free_area <= 0:
+    fail(f"no standard cells or no free core area ({cells} cells, {free_area:.1f} um2)")
 else:
+    utilization = 100.0 * cell_area / free_area
+    density = 100.0 * float(settings["PLACE_DENSITY"])
+    message = f"utilization {utilization:.1f}% of {free_area:.1f} um2 (limit {density:.0f}%)"
+    (fail if utilization > density else passed)(message)
     share = 100.0 * slvt / cells
     message = f"SLVT {slvt} of {cells} cells, {share:.1f}% (limit {args.max_slvt_pct}%)"
     (fail if share > args.max_slvt_pct else passed)(message)
@@ -178,45 +196,134 @@ message = f"{len(hits)} of {shapes} {layer.getName()} shapes on a reserved track
 (fail if hits else passed)(message)
 
 # -----------------------------------------------------------------------------
+# Reserved tracks in the abstract
+# -----------------------------------------------------------------------------
+# A reserved track is open when no shape of the abstract on its layer comes
+# within the layer's spacing of a wire on the track. Every other track of the
+# layer must lie under an obstruction over the full height.
+def check_abstract():
+    if not os.path.isfile(args.lef):
+        fail(f"no abstract {args.lef}")
+        return
+    size = None
+    section = None
+    current = None
+    rects = []
+    for number, line in enumerate(open(args.lef), 1):
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (round(float(words[1]) * dbu), round(float(words[3]) * dbu))
+        elif words[0] in ("PIN", "OBS"):
+            section = words[0]
+        elif words[0] == "LAYER":
+            current = words[1]
+        elif words[0] == "END" and len(words) == 1 and section == "OBS":
+            section = None
+        elif current == layer.getName() and words[0] in ("RECT", "POLYGON"):
+            values = [word for word in words[1:] if word not in (";", "MASK")]
+            if words[0] != "RECT" or len(values) != 4:
+                fail(f"{args.lef} line {number}: unread {layer.getName()} shape: {line.strip()}")
+                return
+            x_min, y_min, x_max, y_max = (round(float(value) * dbu) for value in values)
+            rects.append((section, min(x_min, x_max), min(y_min, y_max), max(x_min, x_max), max(y_min, y_max)))
+    if size is None:
+        fail(f"{args.lef} has no SIZE")
+        return
+    if size != (die.dx(), die.dy()):
+        fail(f"abstract size {size[0] / dbu} x {size[1] / dbu} um differs from the die")
+        return
+
+    track_pitch = round(float(settings["RESERVED_PITCH_UM"]) * dbu)
+    every = int(settings["RESERVED_EVERY"])
+    keep_out = half_width + layer.getSpacing()
+    blocked = []
+    covered = 0
+    tracks = 0
+    index = 0
+    while offset + index * track_pitch <= size[0]:
+        centre = offset + index * track_pitch
+        if index % every == 0:
+            for section_name, x_min, y_min, x_max, y_max in rects:
+                if x_min < centre + keep_out and x_max > centre - keep_out:
+                    blocked.append(f"{section_name} ({x_min / dbu:.3f} {y_min / dbu:.3f}) - ({x_max / dbu:.3f}"
+                                   f" {y_max / dbu:.3f}) over the reserved track at x = {centre / dbu:.3f}")
+                    break
+        else:
+            tracks += 1
+            if any(section_name == "OBS" and x_min <= centre - half_width and x_max >= centre + half_width
+                   and y_min <= 0 and y_max >= size[1] for section_name, x_min, y_min, x_max, y_max in rects):
+                covered += 1
+        index += 1
+    for hit in blocked[:20]:
+        print(f"  {hit}")
+    reserved = index - tracks
+    message = f"abstract: {len(blocked)} of {reserved} reserved {layer.getName()} tracks under a shape"
+    (fail if blocked or reserved == 0 else passed)(message)
+    message = f"abstract: {covered} of {tracks} other {layer.getName()} tracks under an obstruction"
+    (fail if covered != tracks or tracks == 0 else passed)(message)
+
+
+check_abstract()
+
+# -----------------------------------------------------------------------------
 # Clock skew and insertion delay
 # -----------------------------------------------------------------------------
 # The report has a row per clock and corner for the registers, and one for
-# each bank clock pin. Bank rows are printed and not judged.
-clocks = dict((name, float(period)) for name, period in (item.split(":") for item in args.clocks.split(",")))
-corners = args.corners.split(",")
-try:
+# each bank clock pin. Bank arrivals are printed and not judged, but every
+# bank must have one at every corner.
+def check_clocks():
+    clocks = dict((name, float(period)) for name, period in (item.split(":") for item in args.clocks.split(",")))
+    corners = args.corners.split(",")
+    if not os.path.isfile(args.timing):
+        fail(f"no clock report {args.timing}")
+        return
     lines = open(args.timing).read().splitlines()
-except OSError as error:
-    sys.exit(f"check_layout: {error}")
-if not lines or lines[0].split() != ["kind", "clock", "corner", "count", "min_ps", "max_ps", "mean_ps", "skew_ps"]:
-    sys.exit(f"check_layout: {args.timing} is not a clock arrival report")
+    if not lines or lines[0].split() != ["kind", "clock", "corner", "count", "min_ps", "max_ps", "mean_ps",
+                                         "skew_ps"]:
+        fail(f"{args.timing} is not a clock arrival report")
+        return
 
-rows = {}
-for line in lines[1:]:
-    fields = line.split()
-    if len(fields) != 8:
-        sys.exit(f"check_layout: unreadable line in {args.timing}: {line}")
-    kind, clock, corner = fields[:3]
-    count = int(fields[3])
-    low, high, mean, skew = (float(value) for value in fields[4:])
-    if kind == "registers":
-        rows[(clock, corner)] = (count, low, high, mean, skew)
-    elif kind.startswith("bank:"):
-        print(f"note: {kind[5:]} {clock} at {corner}: {mean:.1f} ps, not judged")
-    else:
-        sys.exit(f"check_layout: unknown row kind {kind} in {args.timing}")
+    rows = {}
+    bank_rows = set()
+    for line in lines[1:]:
+        fields = line.split()
+        try:
+            kind, clock, corner = fields[:3]
+            count = int(fields[3])
+            low, high, mean, skew = (float(value) for value in fields[4:])
+        except ValueError:
+            fail(f"unreadable line in {args.timing}: {line}")
+            return
+        if kind == "registers":
+            rows[(clock, corner)] = (count, low, high, mean, skew)
+        elif kind.startswith("bank:"):
+            print(f"note: {kind[5:]} {clock} at {corner}: {mean:.1f} ps, not judged")
+            bank_rows.add((kind[5:].rsplit("/", 1)[0], corner))
+        else:
+            fail(f"unknown row kind {kind} in {args.timing}")
+            return
 
-for name, period in clocks.items():
-    for corner in corners:
-        if (name, corner) not in rows:
-            fail(f"{name} at {corner}: no register arrivals in {args.timing}")
-            continue
-        count, low, high, mean, skew = rows[(name, corner)]
-        skew_limit = args.max_skew_pct / 100.0 * period
-        latency_limit = args.max_latency_pct / 100.0 * period
-        message = (f"{name} at {corner}: {count} registers, insertion {high:.1f} ps (limit {latency_limit:.0f}),"
-                   f" skew {skew:.1f} ps (limit {skew_limit:.1f})")
-        (fail if count == 0 or high > latency_limit or skew > skew_limit else passed)(message)
+    for name, period in clocks.items():
+        for corner in corners:
+            if (name, corner) not in rows:
+                fail(f"{name} at {corner}: no register arrivals in {args.timing}")
+                continue
+            count, low, high, mean, skew = rows[(name, corner)]
+            skew_limit = args.max_skew_pct / 100.0 * period
+            latency_limit = args.max_latency_pct / 100.0 * period
+            message = (f"{name} at {corner}: {count} registers, insertion {high:.1f} ps (limit {latency_limit:.0f}),"
+                       f" skew {skew:.1f} ps (limit {skew_limit:.1f})")
+            (fail if count == 0 or high > latency_limit or skew > skew_limit else passed)(message)
+
+    banks = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    missing = [f"{bank} at {corner}" for bank in banks for corner in corners if (bank, corner) not in bank_rows]
+    message = f"{len(banks) * len(corners) - len(missing)} of {len(banks) * len(corners)} bank clock arrivals reported"
+    (fail if missing or not banks else passed)(message + (f", none for {', '.join(missing[:8])}" if missing else ""))
+
+
+check_clocks()
 
 # -----------------------------------------------------------------------------
 # Pin sides

@@ -34,7 +34,29 @@ mkdir -p "$work"
 # Every flavour has the same function, so the work copy is renamed to RVT.
 # Each register output is delayed 20 ps through a wrapper around the kit's
 # model, so that no capture races the clock tree in a zero-delay run.
-sed -E 's/_ASAP7_75t_(L|SL|R)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
+sed -E 's/_ASAP7_75t_(L|SL|R)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist_rvt.v"
+
+# An instance that shares a net's name makes the netlist illegal Verilog, and
+# Icarus stops on it. Such instances get a prefix in the work copy only.
+rm -f "$work/renamed.txt"
+awk -v renamed="$work/renamed.txt" '
+  NR == FNR {
+    if ($1 ~ /^(wire|input|output|inout)$/) {
+      name = ($NF == ";") ? $(NF - 1) : $NF
+      sub(/;$/, "", name)
+      nets[name] = 1
+    }
+    next
+  }
+  $1 !~ /^(module|wire|input|output|inout|assign)$/ && $3 ~ /^\(/ && ($2 in nets) {
+    print $2 > renamed
+    sub(/^ *[^ ]+ \\?/, "&cell_")
+  }
+  { print }
+' "$work/netlist_rvt.v" "$work/netlist_rvt.v" > "$work/netlist.v"
+if [[ -s $work/renamed.txt ]]; then
+  echo "note: $(wc -l < "$work/renamed.txt") instances share a net's name, such as $(head -n 1 "$work/renamed.txt"), renamed in the work copy"
+fi
 registers=$(grep -oE '\b(SDF|DFF|DLL|DHL)[A-Za-z0-9]*_ASAP7_75t_R\b' "$work/netlist.v" | sort -u || true)
 [[ -n $registers ]] || fail "no registers in $netlist"
 
@@ -91,6 +113,8 @@ EOF
 # -----------------------------------------------------------------------------
 # Clocks, inputs and state start at X. Both resets fall at 2 ns, with the
 # test ports and every handshake input low; data inputs stay X throughout.
+# The handshake outputs and irq are checked on every clock fall. axi_wlast is
+# payload, so it is checked only while axi_wvalid is high.
 cat > "$work/four_state_tb.v" <<'EOF'
 `timescale 1ns/1ps
 module four_state_tb;
@@ -114,9 +138,10 @@ module four_state_tb;
 
   hillstar_mxu dut (.*);
 
-  wire [8:0] control = {instr_ready, irq, axi_awvalid, axi_wvalid, axi_wlast, axi_bready,
+  wire [7:0] control = {instr_ready, irq, axi_awvalid, axi_wvalid, axi_bready,
                         axi_arvalid, axi_rready, ring_out_valid};
-  wire [8:0] core_control = control[8:1];
+  wire [6:0] core_control = control[7:1];
+  wire wlast_unknown = axi_wvalid === 1'b1 && axi_wlast !== 1'b0 && axi_wlast !== 1'b1;
   integer errors = 0;
   integer checks = 0;
   integer unknown [0:8];
@@ -132,14 +157,15 @@ module four_state_tb;
   task check(input [8*16-1:0] when);
     begin
       checks = checks + 1;
-      for (index = 0; index < 9; index = index + 1) if (control[index] !== 1'b0 && control[index] !== 1'b1) unknown[index] = unknown[index] + 1;
-      if (^control === 1'bx) begin
+      for (index = 0; index < 8; index = index + 1) if (control[index] !== 1'b0 && control[index] !== 1'b1) unknown[index] = unknown[index] + 1;
+      if (wlast_unknown) unknown[8] = unknown[8] + 1;
+      if (^control === 1'bx || wlast_unknown) begin
         errors = errors + 1;
         if (errors <= 20)
           $display("X at %0.3f ns (%0s): instr_ready %b irq %b awvalid %b wvalid %b wlast %b bready %b arvalid %b rready %b ring_out_valid %b",
                    $realtime, when, instr_ready, irq, axi_awvalid, axi_wvalid, axi_wlast, axi_bready,
                    axi_arvalid, axi_rready, ring_out_valid);
-      end else if ((!core_released && core_control !== 8'b0) || (!ring_released && ring_out_valid !== 1'b0)) begin
+      end else if ((!core_released && core_control !== 7'b0) || (!ring_released && ring_out_valid !== 1'b0)) begin
         errors = errors + 1;
         if (errors <= 20) $display("output high in reset at %0.3f ns (%0s): %b", $realtime, when, control);
       end
@@ -180,8 +206,8 @@ module four_state_tb;
       errors = errors + 1;
       $display("instr_ready never rose after reset");
     end
-    $display("unknown in checks: instr_ready %0d irq %0d axi_awvalid %0d axi_wvalid %0d axi_wlast %0d axi_bready %0d axi_arvalid %0d axi_rready %0d ring_out_valid %0d",
-             unknown[8], unknown[7], unknown[6], unknown[5], unknown[4], unknown[3], unknown[2], unknown[1], unknown[0]);
+    $display("unknown in checks: instr_ready %0d irq %0d axi_awvalid %0d axi_wvalid %0d axi_bready %0d axi_arvalid %0d axi_rready %0d ring_out_valid %0d axi_wlast %0d",
+             unknown[7], unknown[6], unknown[5], unknown[4], unknown[3], unknown[2], unknown[1], unknown[0], unknown[8]);
     $display("FOUR_STATE %0d checks, %0d errors", checks, errors);
     $finish;
   end

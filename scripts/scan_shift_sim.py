@@ -16,7 +16,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--balance-pct", type=float, default=1.0)
 parser.add_argument("--seed", type=int, default=1)
-parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
 
 platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
@@ -45,6 +45,8 @@ text = open(args.netlist).read()
 text = re.sub(r"//[^\n]*", "", text)
 text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
 identifier = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+instance_statement = re.compile(r"(" + identifier + r")\s+(" + identifier + r")\s*\((.*)\)\s*$", re.S)
+keywords = ("module", "input", "output", "wire", "inout", "reg")
 
 
 def clean(name):
@@ -70,8 +72,8 @@ for statement in body.split(";"):
     if match:
         aliases[clean(match.group(1)).replace(" ", "")] = clean(match.group(2)).replace(" ", "")
         continue
-    match = re.match(r"(" + identifier + r")\s+(" + identifier + r")\s*\((.*)\)\s*$", statement, re.S)
-    if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "reg"):
+    match = instance_statement.match(statement)
+    if not match or match.group(1) in keywords:
         continue
     cell, name, connections = match.group(1), clean(match.group(2)), match.group(3)
     pins = {}
@@ -79,12 +81,17 @@ for statement in body.split(";"):
         pins[pin] = clean(net).replace(" ", "")
     instances[name] = (cell, pins)
 
-# Output pins of the cells that a chain can pass
+# One driver a net, from a cell output or an assign
 outputs = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 for name, (cell, pins) in instances.items():
     for pin, net in pins.items():
         if pin in outputs and net:
+            if net in drivers:
+                stop(f"net {net} is driven by {drivers[net][0]} and {name}")
             drivers[net] = (name, pin)
+for net in aliases:
+    if net in drivers:
+        stop(f"net {net} is driven by {drivers[net][0]} and by an assign")
 
 
 def driver_of(net):
@@ -147,6 +154,28 @@ flops = sum(lengths)
 members = set(cell for _, _, cells in chains for cell in cells)
 if len(members) != flops:
     stop("a flip-flop sits on two chains")
+scan_cells = set(name for name, (cell, _) in instances.items() if re.match(r"^SDF[HL]", cell))
+if members != scan_cells:
+    stop(f"{len(scan_cells - members)} scan flip-flops on no chain, such as {sorted(scan_cells - members)[:3]}")
+
+# -----------------------------------------------------------------------------
+# Cone of the chains
+# -----------------------------------------------------------------------------
+# In shift every scan flip-flop takes SI, so logic that reaches only D inputs
+# cannot change what leaves a chain. The simulation keeps the cells that drive
+# a chain, a clock pin or a scan enable. A flip-flop whose SE is wrong then
+# captures an undriven D and passes X.
+kept = set(scan_cells)
+queue = [f"scan_out[{chain}]" for chain in range(args.chains)]
+for name in scan_cells:
+    queue += [instances[name][1].get(pin) for pin in ("CLK", "SE", "SI")]
+while queue:
+    _, found = driver_of(queue.pop())
+    if found is None or found[0] in kept:
+        continue
+    kept.add(found[0])
+    queue += [net for pin, net in instances[found[0]][1].items() if pin not in outputs and net]
+print(f"{len(kept)} of {len(instances)} cells drive a chain, a clock pin or a scan enable")
 
 # -----------------------------------------------------------------------------
 # Netlist for simulation
@@ -154,7 +183,30 @@ if len(members) != flops:
 # Cells are the kit's RVT models, read in place. Every flavour has the same
 # function, so the netlist is renamed to RVT in a work copy.
 os.makedirs(args.work, exist_ok=True)
-netlist = re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", open(args.netlist).read())
+statements = []
+for statement in body.split(";"):
+    match = instance_statement.match(statement.strip())
+    if match and match.group(1) not in keywords and clean(match.group(2)) not in kept:
+        continue
+    statements.append(statement)
+netlist = f"module {args.top}" + ";".join(statements) + "endmodule\n"
+netlist = re.sub(r"_ASAP7_75t_(L|SL|R)\b", "_ASAP7_75t_R", netlist)
+
+# An instance that shares a net's name makes the netlist illegal Verilog, and
+# Icarus stops on it. Such instances get a prefix in the work copy only.
+nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(" + identifier + r")\s*;", body, re.M))
+clashes = set(clean(name) for name in instances) & set(clean(net) for net in nets)
+if clashes:
+    print(f"note: {len(clashes)} instances share a net's name ({', '.join(sorted(clashes)[:3])}, ...),"
+          " renamed in the work copy")
+
+    def prefixed(match):
+        name = match.group(2)
+        if clean(name) in clashes:
+            name = "\\cell_" + name[1:] if name.startswith("\\") else "cell_" + name
+        return match.group(1) + name + match.group(3)
+
+    netlist = re.sub(r"^(\s*\w+\s+)(" + identifier + r")(\s*\()", prefixed, netlist, flags=re.M)
 
 # Each register's output gets 20 ps through a wrapper around the kit's model.
 # With zero delays everywhere, a capture behind more clock buffers than its
