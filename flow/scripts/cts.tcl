@@ -86,20 +86,6 @@ foreach entry $bank_clocks {
   }
   if {$best eq ""} { error "no register leaf below $net_name for [[$iterm getInst] getName]" }
 
-  # The banks hold their inputs for 50 ps, so each bank is clocked from a net
-  # some tree levels above its leaf. The earlier edge pays that hold with
-  # setup slack, of which the registered bank inputs have most of a period.
-  for {set level 0} {$level < $::env(BANK_CLOCK_LEVELS_UP)} {incr level} {
-    set buffer ""
-    foreach term [$best getITerms] {
-      if {[$term isOutputSignal]} { set buffer [$term getInst] }
-    }
-    if {$buffer eq ""} break
-    set cell [lindex [get_lib_cells -quiet */[[$buffer getMaster] getName]] 0]
-    set input [$buffer findITerm A]
-    if {$cell eq "" || ![$cell is_buffer] || $input eq "NULL" || [$input getNet] eq "NULL"} break
-    set best [$input getNet]
-  }
   $iterm connect $best
   puts [format "%s/%s on %s, leaf driver %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]

@@ -8,6 +8,17 @@ source $::env(FLOW_DIR)/scripts/backend_setup.tcl
 # -----------------------------------------------------------------------------
 remove_dangling_cells
 
+# A net named like an instance (the scan_en tree's) makes the netlist illegal
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # Plain fillers only. They carry nothing but the M1 rails, so they are safe
 # next to routed wires, where decap cells can break spacing.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
