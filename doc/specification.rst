@@ -491,8 +491,14 @@ Starting utilization is the standard-cell area at the start of placement
 less the banks and their 2 um keep-out halos. The core area is that cell area
 divided by 0.47, plus the banks and their halos, with width to height 1.2. The
 die width is a multiple of 0.192 um, so that the reserved M7 tracks fall at
-the same places in every copy of the macro. The outline is fixed at RTL
-freeze.
+the same places in every copy of the macro.
+
+The outline was frozen with the RTL at commit 3daa481. The die is
+178.752 x 149.310 um (931 x 0.192 um wide, 1.197:1) with the core inset by
+1.08 um, and holds 931 reserved M7 tracks. It gives the frozen netlist a
+starting utilization of 46.9% (run 03), and the floorplan keeps it for later
+netlists. A change to the RTL after freeze needs a cause shown by a report, a
+review or a failing test.
 
 9.2 Placement
 -------------

@@ -81,7 +81,7 @@ for net, loads in wide:
             y = sum(point[1] for _, point in group) // len(group)
             buffer.setLocation(x, y)
             buffer.setPlacementStatus("PLACED")
-            branch = odb.dbNet_create(block, name)
+            branch = odb.dbNet_create(block, f"{name}_net")
             for iterm, _ in group:
                 if iterm.getNet() is not None:
                     iterm.disconnect()

@@ -1,0 +1,766 @@
+==========================================
+Hillstar-MXU Integration Notes
+==========================================
+
+Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
+``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 12,558 scan
+flip-flops, runs on ``clk`` at 800 MHz and on ``ring_clk`` at 50 MHz, and
+meets the SoC at an instruction port, an AXI4 manager port, an interrupt, the
+configuration ring and eight scan chains. The function of each port is
+specified in the Hillstar-MXU Interface Specification.
+
+1. Macro outline and views
+==========================
+
+1.1 Outline
+-----------
+
+The outline is 178.752 um wide and 149.310 um high (1.197:1), with the origin
+at the lower-left corner. The standard-cell rows are inset by 1.08 um on each
+side, which leaves a core of 176.580 x 147.150 um. The width is
+931 x 0.192 um, as section 4 requires.
+
+The outline was frozen with the RTL at commit 3daa481, and the floorplan
+stage no longer recomputes it from the netlist. It was derived from the cell
+area of that netlist with scan flip-flops (8,618.7 um2) as the Hillstar-MXU
+Specification, section 9.1, describes, and gives a starting utilization of
+46.9% (run 03, ``build/flow/floorplan.rpt``). A SoC floorplan can plan with
+this size. The outline has been placed and given a clock tree but has not yet
+been routed (section 8).
+
+The banks are placed as listed below (run 03, ``build/flow/place.odb``). Each
+position is the lower-left corner of the bank's 16.720 x 42.000 um abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 17 17
+
+   * - Instance
+     - Edge
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_cache/u_bank0/u_sram``
+     - west
+     - MY
+     - 1.080
+     - 106.224
+   * - ``u_cache/u_bank1/u_sram``
+     - west
+     - MY
+     - 1.080
+     - 60.192
+   * - ``u_cache/u_bank2/u_sram``
+     - west
+     - MY
+     - 1.080
+     - 14.208
+   * - ``u_cache/u_bank3/u_sram``
+     - north
+     - MY
+     - 64.638
+     - 106.224
+   * - ``u_cache/u_bank4/u_sram``
+     - north
+     - R0
+     - 97.416
+     - 106.224
+   * - ``u_cache/u_bank5/u_sram``
+     - east
+     - R0
+     - 160.920
+     - 106.224
+   * - ``u_cache/u_bank6/u_sram``
+     - east
+     - R0
+     - 160.920
+     - 60.192
+   * - ``u_cache/u_bank7/u_sram``
+     - east
+     - R0
+     - 160.920
+     - 14.208
+
+1.2 Views
+---------
+
+The hand-off views and the targets that write them are listed below. None of
+them has been written yet, because the frozen outline has not been routed or
+finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - File
+     - Written by
+   * - Layout (GDS)
+     - ``build/flow/final.gds``
+     - ``make -f flow/backend.mk finish``
+   * - Final database and DEF
+     - ``build/flow/final.odb``, ``build/flow/final.def``
+     - ``make -f flow/backend.mk finish``
+   * - Abstract (LEF)
+     - ``build/views/hillstar_mxu.lef``
+     - ``make -f flow/backend.mk views``
+   * - Timing model, SS
+     - ``build/views/hillstar_mxu_slow.lib``
+     - ``make -f flow/backend.mk views``
+   * - Timing model, FF
+     - ``build/views/hillstar_mxu_fast.lib``
+     - ``make -f flow/backend.mk views``
+   * - Netlist
+     - ``build/views/hillstar_mxu.v``
+     - ``make -f flow/backend.mk views``
+   * - Parasitics (SPEF)
+     - ``build/views/hillstar_mxu.spef``
+     - ``make -f flow/backend.mk views``
+   * - Constraints (SDC)
+     - ``build/views/func.sdc``, ``build/views/shift.sdc``
+     - ``make -f flow/backend.mk views``
+
+The views target reads ``build/flow/final.odb`` and writes the directory
+``build/views``. The top-level Makefile includes the same rule, so
+``make views`` runs it as well.
+
+Each timing model is written in a session that loads only that corner,
+because with both corners loaded the fast model would take the slow
+clock-to-output. The SS corner is 0.63 V and 100 C, the FF corner 0.77 V and
+0 C. The models cover the functional mode, with ``scan_en`` and ``test_mode``
+at 0 and no driving cell on the inputs. Their clocks are propagated, so the
+clock insertion delay lies inside the arcs. The bank has a typical view only
+(0.7 V, 25 C), which is read at both corners with a derate of 10%. Arcs that
+pass through a bank are therefore estimates. The netlist leaves out
+taps and fillers. The SPEF is the extraction of the SS session, and the
+kit's extraction rules have a single RC corner. The SDC files are copies of
+the constraints of section 5.
+
+2. Pins by edge
+===============
+
+All 555 signal pins lie on the south, west and east edges, and the north edge
+has none. Pins on the south edge are on M5, those on the west and east edges
+on M4. Each pin is a rectangle 0.024 um wide that reaches 0.500 um into the
+die from its edge, and all of them are locked. The positions below are pin
+centres, measured from the die's left edge on the south edge and from its
+bottom edge on the west and east edges. They were read from run 03
+(``build/flow/place.odb``) and are the same in its clock-tree database
+(``build/flow/4_cts.odb``). Bus bits ascend from west to east and from south
+to north. South pins use only the M5 tracks clear of the M5 straps, so their
+spacing is not uniform. West and east pins stand on every fourth M4 track,
+0.192 um apart.
+
+2.1 South edge
+--------------
+
+The south edge carries all ports other than those of the ring, between the
+bank columns, in the order listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 10 28
+
+   * - Interface
+     - Port
+     - Dir
+     - Layer
+     - x (um)
+   * - Scan inputs
+     - ``scan_in[0:7]``
+     - in
+     - M5
+     - 23.676 to 25.356
+   * - Instruction port
+     - ``instr_data[0:63]``
+     - in
+     - M5
+     - 26.556 to 42.924
+   * -
+     - ``instr_ready``
+     - out
+     - M5
+     - 43.164
+   * -
+     - ``instr_valid``
+     - in
+     - M5
+     - 43.404
+   * - Interrupt
+     - ``irq``
+     - out
+     - M5
+     - 44.988
+   * - AXI read address
+     - ``axi_araddr[0:39]``
+     - out
+     - M5
+     - 46.188 to 56.364
+   * -
+     - ``axi_arlen[0:7]``
+     - out
+     - M5
+     - 56.604 to 58.284
+   * -
+     - ``axi_arready``
+     - in
+     - M5
+     - 58.524
+   * -
+     - ``axi_arvalid``
+     - out
+     - M5
+     - 58.764
+   * - AXI read data
+     - ``axi_rdata[0:127]``
+     - in
+     - M5
+     - 59.964 to 95.772
+   * -
+     - ``axi_rlast``
+     - in
+     - M5
+     - 96.012
+   * -
+     - ``axi_rready``
+     - out
+     - M5
+     - 96.252
+   * -
+     - ``axi_rresp[0:1]``
+     - in
+     - M5
+     - 96.492 to 96.732
+   * -
+     - ``axi_rvalid``
+     - in
+     - M5
+     - 96.972
+   * - Clock, reset and test
+     - ``clk``
+     - in
+     - M5
+     - 98.172
+   * -
+     - ``rst_n``
+     - in
+     - M5
+     - 98.988
+   * -
+     - ``scan_en``
+     - in
+     - M5
+     - 99.228
+   * -
+     - ``test_mode``
+     - in
+     - M5
+     - 99.468
+   * - AXI write address
+     - ``axi_awaddr[0:39]``
+     - out
+     - M5
+     - 100.668 to 112.380
+   * -
+     - ``axi_awlen[0:7]``
+     - out
+     - M5
+     - 112.620 to 114.300
+   * -
+     - ``axi_awready``
+     - in
+     - M5
+     - 114.540
+   * -
+     - ``axi_awvalid``
+     - out
+     - M5
+     - 115.212
+   * - AXI write data
+     - ``axi_wdata[0:127]``
+     - out
+     - M5
+     - 116.412 to 149.340
+   * -
+     - ``axi_wlast``
+     - out
+     - M5
+     - 149.580
+   * -
+     - ``axi_wready``
+     - in
+     - M5
+     - 149.820
+   * -
+     - ``axi_wvalid``
+     - out
+     - M5
+     - 150.060
+   * - AXI write response
+     - ``axi_bready``
+     - out
+     - M5
+     - 151.260
+   * -
+     - ``axi_bresp[0:1]``
+     - in
+     - M5
+     - 151.500 to 151.740
+   * -
+     - ``axi_bvalid``
+     - in
+     - M5
+     - 151.980
+   * - Scan outputs
+     - ``scan_out[0:7]``
+     - out
+     - M5
+     - 153.564 to 155.244
+
+2.2 West edge
+-------------
+
+The west edge carries the ring inputs, at its south end beside the ring node,
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 10 28
+
+   * - Interface
+     - Port
+     - Dir
+     - Layer
+     - y (um)
+   * - Configuration ring
+     - ``ring_clk``
+     - in
+     - M4
+     - 1.116
+   * -
+     - ``ring_in_data[0:47]``
+     - in
+     - M4
+     - 1.308 to 10.332
+   * -
+     - ``ring_in_valid``
+     - in
+     - M4
+     - 10.524
+   * -
+     - ``ring_rst_n``
+     - in
+     - M4
+     - 10.716
+
+2.3 East edge
+-------------
+
+The east edge carries the ring outputs, also at its south end, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 10 28
+
+   * - Interface
+     - Port
+     - Dir
+     - Layer
+     - y (um)
+   * - Configuration ring
+     - ``ring_out_data[0:47]``
+     - out
+     - M4
+     - 1.116 to 10.140
+   * -
+     - ``ring_out_valid``
+     - out
+     - M4
+     - 10.332
+
+3. Supplies
+===========
+
+The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the M9
+straps of the block's grid, which run north to south from y = 1.071 um to
+y = 148.239 um. The straps, as read from run 03 (``build/flow/place.odb``), are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 16 26 24
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - First centre, x (um)
+     - Pitch (um)
+   * - ``VDD``
+     - M9
+     - 9
+     - 1.600
+     - 15.160
+     - 20.160
+   * - ``VSS``
+     - M9
+     - 9
+     - 1.600
+     - 5.080
+     - 20.160
+
+``VSS`` and ``VDD`` straps alternate at 10.080 um. Beneath them, M8 straps
+of the same width and pitch run east to west, and the grid continues through
+M7 straps on unreserved tracks, M6 and M5 straps, and the M1 and M2 rails. The
+M5 straps cross the banks' M4 supply stripes. The finish stage adds plain
+fillers only, so the block contains no decoupling cells.
+
+The static IR drop budget of the block is 2% of 0.7 V, or 14 mV, from its M9
+straps to the cell rails with every bank active (Hillstar-MXU Specification,
+section 10). The strap pitch was chosen for this budget. In a hierarchy the
+drops add, so the drop of the SoC grid from the chip supply to these straps
+comes on top of the block's 14 mV. The SoC grid must therefore be planned to
+leave 14 mV of the chip's total budget to the block. The power of the block
+is estimated at 40 mW, of which 24 mW are the banks at 3 mW each from the
+abstract bank model. Both figures are estimates. No IR drop analysis has been
+run on the frozen outline, so the block's actual drop is open.
+
+4. Routing over the block
+=========================
+
+Signals inside the block use M2 to M7, and the clock tree uses M4 to M7. M8
+and M9 carry only the block's grid. The banks obstruct M1 to M4 over their
+outlines.
+
+M7 runs north to south. Its tracks lie at x = 0.016 + 0.064 i um from the
+die's left edge, and every track with i divisible by 3, at x = 0.016 +
+0.192 k um, is reserved for the SoC fabric. The floorplan places an M7
+obstruction over the full die height on each of the 931 reserved tracks. The
+block's M7 grid straps, one track wide, stand only on tracks 3k + 1 and
+3k + 2 at a pitch of 5.376 um, so the connections from M6 to M8 stay off the
+reserved tracks. M2 to M6 and the unreserved M7 tracks belong to the block,
+and the SoC can cross it only north to south on the reserved tracks.
+
+Because the die width is a multiple of 0.192 um, the reserved tracks fall at
+the same offsets in each copy of the macro. A copy placed R0 or MX lines up
+with the fabric when its left edge lies 0.016 um west of a reserved fabric
+track. A copy mirrored about the vertical axis (MY or R180) has its reserved
+tracks at x = 0.176 + 0.192 k um from its left edge.
+
+The abstract covers each occupied layer other than M7 with one obstruction
+over the whole outline. On M7 the views step replaces that obstruction with
+strips over the full height between the reserved tracks, 931 of them for the
+frozen outline. Each strip ends 0.048 um (half the M7 width plus its
+spacing) from the centre of the reserved track beside it, so every reserved
+track stays open to a SoC router while every other M7 track is obstructed.
+The layout checks fail on an abstract that has an M7 shape closer than that
+to a reserved track centre or leaves an unreserved M7 track open. The
+abstract has not yet been written from a routed database, so these
+obstructions have not been seen in a hand-off view.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The two modes of the constraints are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+     - Constraints
+   * - func
+     - 1.25 ns (800 MHz)
+     - 20 ns (50 MHz)
+     - 0
+     - 0
+     - ``func.sdc``
+   * - shift
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - 1
+     - 1
+     - ``shift.sdc``
+
+In the functional mode ``clk`` and ``ring_clk`` are asynchronous. In both
+modes the clocks have a setup uncertainty of 35 ps and a hold uncertainty of
+8 ps. On-chip variation is a derate of 5% on cells and nets and of 10% on
+the bank, whose timing view is typical only. Data crossing between the clocks
+passes through synchronizers, and its paths are bounded at 1.25 ns (one core
+period) without a hold check. The paths from ``rst_n`` and ``ring_rst_n`` to
+the asynchronous pins of the reset synchronizers have the same bound.
+
+5.2 Port budgets
+----------------
+
+The input and output delays are given against the clock edge at the register
+whose arrival lies nearest the mean clock arrival in the block at each
+corner. Before the clock tree is built they refer to the ideal edge at the
+clock pin. A max input delay is the time the SoC may take from that edge to
+the pin. A max output delay is the time the SoC needs from the pin to its
+capture edge. All min delays are 0 ps. The budgets of the functional mode are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - Input max (ps)
+     - Output max (ps)
+   * - ``axi_awready``, ``axi_wready``, ``axi_bresp``, ``axi_bvalid``,
+       ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``,
+       ``axi_rvalid``, ``instr_valid``, ``instr_data``
+     - ``clk``
+     - 560
+     -
+   * - ``axi_awaddr``, ``axi_awlen``, ``axi_awvalid``, ``axi_wdata``,
+       ``axi_wlast``, ``axi_wvalid``, ``axi_bready``, ``axi_araddr``,
+       ``axi_arlen``, ``axi_arvalid``, ``axi_rready``, ``instr_ready``
+     - ``clk``
+     -
+     - 560
+   * - ``irq``
+     - ``clk``
+     -
+     - 500
+   * - ``rst_n``, ``scan_en``, ``scan_in[0:6]``
+     - ``clk``
+     - 560
+     -
+   * - ``scan_out[0:7]``
+     - ``clk``
+     -
+     - 560
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 8,000
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 8,000
+   * - ``ring_rst_n``, ``test_mode``, ``scan_in[7]``
+     - ``ring_clk``
+     - 560
+     -
+
+Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
+load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
+against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
+against ``clk`` for all others. The mean clock arrival itself, and with it the
+insertion delay from the clock pins, is reported by the finish stage. The
+frozen outline has not been finished, so the insertion delay is open.
+
+5.3 Resets
+----------
+
+The two reset pins are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Pin
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - Asynchronous. ``instr_ready``, the AXI ``*valid`` and ``*ready``
+       outputs and ``irq`` are low from the falling edge.
+     - Through a two-stage synchronizer. ``instr_ready`` rises after the
+       second rising edge of ``clk``, and the first instruction can be
+       transferred at the third.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Asynchronous. ``ring_out_valid`` is low and incoming flits are
+       dropped from the falling edge. The pin must stay low across at least
+       one rising edge of ``ring_clk``.
+     - Through a two-stage synchronizer. The first flit accepted is the one
+       sampled at the third rising edge of ``ring_clk``.
+
+The resets act independently, and each domain keeps working while the other
+is in reset. A core reset abandons outstanding AXI transactions, so the
+interconnect must be reset together with ``rst_n``. In ``test_mode`` both
+internal resets follow their pins directly. The full behaviour is specified
+in the Hillstar-MXU Interface Specification, section 7, and the synchronizers
+in the Hillstar-MXU Specification, section 2.2.
+
+6. AXI4 port notes
+==================
+
+The block is an AXI4 manager with 40-bit addresses and 128-bit data, clocked
+by ``clk``. The AXI4 signals that it does not have must take the values
+below at the interconnect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signal
+     - Value
+   * - ``AWID``, ``ARID``, ``BID``, ``RID``
+     - 0
+   * - ``AWSIZE``, ``ARSIZE``
+     - 16 bytes (0b100)
+   * - ``AWBURST``, ``ARBURST``
+     - INCR (0b01)
+   * - ``WSTRB``
+     - All 16 bits set
+   * - ``AWPROT``, ``ARPROT``
+     - Normal, non-secure, data (0b010)
+   * - Other optional signals (``AxLOCK``, ``AxCACHE``, ``AxQOS``,
+       ``AxREGION``)
+     - AXI4 default values
+
+The upper address bits ``axi_awaddr[39:36]`` and ``axi_araddr[39:36]``, the
+low four address bits and ``axi_awlen[7:4]`` and ``axi_arlen[7:4]`` are
+always zero. The interconnect must meet the following conditions:
+
+* It must accept an AW without waiting for W data. The block sends the W
+  beats of a burst only after the AW handshake of that burst, so a
+  subordinate that holds ``axi_awready`` low until ``WVALID`` deadlocks the
+  store.
+* All transactions use ID 0, so responses return in issue order in each
+  direction.
+* At most four bursts are outstanding in each direction. A burst is INCR, at
+  most 16 beats of 16 bytes, and does not cross a 4 KB boundary.
+* The block addresses the lowest 64 GB of the address space, so the DRAM
+  that it reaches must be mapped there.
+* ``axi_bready`` is high whenever the core domain is out of reset.
+  ``axi_rready`` is low while the load's beat buffer is full.
+* Any non-zero response, EXOKAY included, is taken as an error.
+
+The block orders its loads and stores where their DRAM ranges overlap, but
+it is not ordered against other managers.
+
+7. Scan and test
+================
+
+All flip-flops except the six of the reset synchronizers are scan
+flip-flops, 12,558 in all. They form eight chains from ``scan_in[i]`` to
+``scan_out[i]``, whose lengths in run 03 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 16 48
+
+   * - Chain
+     - Length
+     - Inverting
+     - ``scan_in`` clock
+     - Contents
+   * - 0 to 5
+     - 1,570 each
+     - no
+     - ``clk``
+     - core flip-flops
+   * - 6
+     - 1,569
+     - yes
+     - ``clk``
+     - core flip-flops
+   * - 7
+     - 1,569
+     - yes
+     - ``ring_clk``
+     - 165 ring flip-flops, lockup latch, 1,404 core flip-flops
+
+Chain 7 starts with the 165 ring-domain flip-flops, clocked by ``ring_clk``.
+They are followed by the lockup latch ``scan_lockup_ring``, which is
+transparent while ``ring_clk`` is low, and then by core flip-flops. Each scan
+flip-flop passes its scan input to its QN output inverted, so a chain of odd
+length returns the complement of the shifted pattern at ``scan_out``. The
+chains are stitched by placed location after global placement, so their
+order changes with each placement run and must be taken from the netlist of
+the hand-off views. A full load takes 1,570 shift cycles.
+
+The test controls are used as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 56
+
+   * - Operation
+     - ``scan_en``
+     - ``test_mode``
+     - Conditions
+   * - Functional
+     - 0
+     - 0
+     - Both pins must stay low.
+   * - Shift
+     - 1
+     - 1
+     - ``clk`` and ``ring_clk`` at 10 ns (100 MHz), with rising edges
+       together as the shift constraints define them.
+   * - Capture
+     - 0
+     - 1
+     - Not timed as a mode of its own.
+
+With ``test_mode`` high the internal resets follow their pins, the banks'
+``ce_in`` is held low and the clock gates are open. The shift constraints
+assume that the tester holds ``rst_n`` and ``ring_rst_n`` inactive throughout
+the shift. The banks are not in the chains and are not tested through them.
+
+8. Status of these notes
+========================
+
+The figures in these notes come from run 03, which placed the frozen netlist
+and built its clock tree, and from the files listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figures
+     - Source
+     - Standing
+   * - Outline, core, cell area, utilization, reserved track count
+     - Run 03, ``build/flow/floorplan.rpt``
+     - Frozen with the RTL at commit 3daa481.
+   * - Bank positions and orientations, pin layers and positions, supply
+       straps, M7 grid straps, M7 obstructions on the reserved tracks
+     - Run 03, ``build/flow/place.odb``, read with odb, and the same in
+       ``build/flow/4_cts.odb``
+     - From the placed database. Not yet routed.
+   * - Flip-flop count, scan chain lengths, lockup latch position
+     - Run 03, ``build/flow/scan_replace.rpt`` and
+       ``build/flow/scan_chains.rpt``, and the chains traced from
+       ``scan_in`` to ``scan_out`` in ``build/flow/place.odb`` and
+       ``build/flow/4_cts.odb``
+     - From the database. The reports and both databases agree.
+   * - M7 obstruction strips of the abstract
+     - ``flow/scripts/views.tcl`` applied to the frozen die
+     - Computed. Not yet written from a routed database.
+   * - Clock periods, uncertainty, derates, port budgets, drivers and loads
+     - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
+       they stand
+     - Constraints.
+   * - IR budget, power
+     - Hillstar-MXU Specification, section 10
+     - Estimate. The bank power comes from the abstract model, and no IR
+       drop analysis has been run.
+   * - Timing through the banks
+     - Typical-only bank view with a 10% derate
+     - Estimate.
+
+The latest stage of run 03 is the clock tree (``build/flow/4_cts.odb``).
+After repair its worst setup slack at the slow corner is 8.6 ps and its worst
+hold slack at the fast corner 4.8 ps (run 03,
+``build/backend/reports/4_cts_slack.txt``). Both rest on placement
+parasitics and are estimates. Routing, finishing, extraction and the full
+sign-off have not run on the frozen outline. The hand-off views, the clock
+insertion delay, the extracted timing, the IR drop and the layout checks of
+sign-off are therefore open.
