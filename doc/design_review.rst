@@ -5,14 +5,13 @@ Hillstar-MXU Design Review
 1. Method
 =========
 
-The plan was reviewed before design work by engineers who had no part in it
-and who had only the requirements and the plan. Each worked concrete cases
-through the plan: area and pin counts against the floorplan, timing budgets
-across boundaries and corners, the clock and power plans, and the hazards of
-the design itself. Only faults that could be shown with a failing case were
-reported. A second review of the same kind was held on the plan as it stood
-after the first, and its cases are entries 11 to 14. No requirement was eased
-by any fix.
+The plan was reviewed before design work, against the requirements and the
+plan alone. Each finding is a concrete case worked through the plan (area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the hazards of the design itself),
+and only faults that a failing case shows were kept. Entries 11 to 14 come
+from a second review of the plan as it stood after the first. No requirement
+was eased by any fix.
 
 2. Findings
 ===========

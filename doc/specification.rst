@@ -653,3 +653,30 @@ CAPABILITY), ``FIGURE copy_long_cycles`` (a 64-window copy) and
 in which the instruction is accepted to the rise of ``irq``. The
 specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
 ``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
+
+Sign-off runs mutants on the RTL with this testbench. Four mutants survive
+(sign-off 1.6d, RTL of commit 3daa481) and are listed below with the
+reason, where it is known, that no run of the testbench sees them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - ``mxu_divider`` ``b_waiting`` reset value inverted
+     - The flag is set again by every issue before it is read, so its
+       value after reset never reaches an output.
+   * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
+     - The term only enables a clock gate of the low half more often. The
+       captured data are the same, so the change costs power only.
+   * - ``mxu_lane_ctrl`` ``sources_released`` stuck at 1
+     - The early source release is then never sent, and the sources are
+       freed at completion instead. A later writer of a source waits longer
+       but sees the same data. A testbench run that times such a writer
+       against the product's completion would kill it, and none does yet.
+   * - ``mxu_lane_ctrl`` ``step_k[0]`` inverted
+     - Not established. The counter only decides the last step of a tile
+       (``k_next_last``), and the products still match the model
+       bit-exactly in every run. This survivor stands as an open weakness
+       of the testbench.
