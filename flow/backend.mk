@@ -27,7 +27,7 @@ SETUP_MARGIN_PS      ?= 10
 HOLD_MARGIN_PS       ?= 5
 HOLD_BUFFER_PERCENT  ?= 25
 
-GRT_ADJUSTMENT       ?= 0.25
+GRT_ADJUSTMENT       ?= 0.15
 
 # A routed database from eco is finished by giving ROUTED_ODB=.../5_3_eco.odb
 ROUTED_ODB           ?= $(FLOW_BUILD)/5_route.odb

@@ -8,14 +8,15 @@ tree_built
 # Global route
 # -----------------------------------------------------------------------------
 # The front end's obstructions on the reserved M7 tracks lower that layer's
-# capacity, so the router never plans through them.
+# capacity, so the router never plans through them. At the stock 25%
+# adjustment the frozen block kept a small overflow beside bank 4 through 30
+# rerouting passes, after which the router drops clock-net spacing rules one
+# net at a time and starts over. The adjustment is 15%, which leaves the
+# detailed router less headroom.
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 pin_access
-# The placed block left a little overflow beside the north banks (99 of
-# 3.1 million resources). It is left to the detailed router, which has the
-# 25% of each layer that the adjustment keeps back.
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose \
-  -allow_congestion -congestion_iterations 30
+  -allow_congestion -congestion_iterations 10
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
