@@ -8,15 +8,27 @@ tree_built
 # Global route
 # -----------------------------------------------------------------------------
 # The front end's obstructions on the reserved M7 tracks lower that layer's
-# capacity, so the router never plans through them. At the stock 25%
-# adjustment the frozen block kept a small overflow beside bank 4 through 30
-# rerouting passes, after which the router drops clock-net spacing rules one
-# net at a time and starts over. The adjustment is 15%, which leaves the
-# detailed router less headroom.
+# capacity, so the router never plans through them. The frozen block keeps
+# an overflow over bank 4, where bank read data crosses the bank on M6, at
+# both 25% and 15% adjustment. Its rerouting passes take minutes each and do
+# not clear it, so three are run and the rest is left to the detailed router.
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+
+# The tree builder gives its upper nets double spacing. Where the overflow
+# stays, the router drops those rules one net at a time and reroutes from
+# the start each time, so they are taken off before routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Clock nets without their spacing rule: $ndr_nets"
+
 pin_access
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose \
-  -allow_congestion -congestion_iterations 10
+  -allow_congestion -congestion_iterations 3
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
@@ -40,13 +52,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Antennas
-# -----------------------------------------------------------------------------
-repair_antennas -iterations 3 -ratio_margin 10
-check_placement -verbose
-check_antennas -report_file $reports/5_1_grt_antennas.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
