@@ -1,0 +1,73 @@
+# Hillstar-MXU
+
+Hillstar-MXU is the FP32 matrix coprocessor of a flight-control SoC, hardened
+as one flat ASAP7 macro (`hillstar_mxu`). Instructions of 64 bits arrive on a
+valid/ready port and run on a matrix cache of eight `fakeram_256x64` banks
+(4,096 elements addressed as a 64 x 64 space), with FMA lanes for products and
+elementwise operations, an iterative divider, a copy and transpose engine and
+an AXI4 DMA engine with 128-bit data. The core runs at 800 MHz; configuration
+arrives on a 50 MHz register ring.
+
+![Layout](runs/images/layout.png)
+
+## Targets and results
+
+The block is not signed off. RTL and outline are frozen at commit 3daa481
+(178.752 x 149.310 um). The table compares the specification's targets with
+the latest measurements; each figure names the run that made it, and
+`runs/README.rst` lists the runs. Every sign-off miss stands in
+`signoff/pending` with its figure.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | SETUP_CLK | RUN_FINAL |
+| Hold at FF and SS | slack >= 0 | HOLD_CLK | RUN_FINAL |
+| Ring clock | 50 MHz, asynchronous | RING_CLK | RUN_FINAL |
+| Lanes | 2 to 4 | 2 | run 01 |
+| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,202 (16,404 at two lanes) | top-level bench |
+| Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | top-level bench |
+| Placed cells | about 50,000 | CELLS | RUN_FINAL |
+| Outline | about 1.2:1 | 1.197:1, 178.752 x 149.310 um | run 03 |
+| Starting utilization | 47% | 46.9% | run 03 |
+| SLVT share | at most 32% of cells | SLVT | RUN_FINAL |
+| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, 931 reserved tracks kept free | run 03, `make flow-check` |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 1,569 to 1,570 flip-flops | run 03 |
+| Static IR drop | at most 2% per rail | IR_DROP | RUN_FINAL |
+| DRC and LVS | no error class beyond a stock block's | DRC_LVS | RUN_FINAL |
+| Sign-off | SIGNOFF PASS | VERDICT | RUN_FINAL |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | architecture, pipelines, unit interfaces, floorplan, clocking, budgets |
+| `doc/interface.rst` | ports, instruction format, ring registers, ordering and reset behaviour |
+| `doc/integration.rst` | outline, pins, supplies, reserved tracks, scan, AXI notes |
+| `doc/design_review.rst` | review findings, fixes and their covering tests |
+| `doc/protocol_models.rst` | Murphi models of the dispatcher and what they found |
+| `runs/README.rst` | run table and run records |
+| `signoff/pending` | every sign-off item that is not met yet, with its figure |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), OpenROAD,
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 and
+the ORFS ASAP7 platform at `$FLOW_HOME/platforms/asap7`. `make model` needs
+Rumur (Debian package `rumur`), which it installs when it is missing.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI gate: unit benches, model self-test, sign-off function checks with mutants, flow through placement, early sign-off checks, floorplan check |
+| `make unit` | unit benches of the RTL blocks |
+| `make bench` | the top-level bench runs under Verilator |
+| `make cases` | regenerate the bench vectors from the reference model |
+| `make model` | Murphi models of the dispatcher (outside CI, about five minutes) |
+| `make synth floorplan place` | front end of the flow |
+| `make cts route finish` | back end of the flow to GDS |
+| `make views` | hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make checks` | the project's own layout, scan shift and four-state checks |
+| `make signoff` | the whole flow from a clean checkout and the full sign-off |
+
+The test command is `make test`.
