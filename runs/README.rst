@@ -48,3 +48,38 @@ produce the figure.
      - -
      - -
      - 9,715
+   * - 04
+     - global routing (frozen netlist)
+     - 7.6
+     - 0.0
+     - 2.5
+     - 1,104
+     - -
+     - 9,897
+
+2. Run Records
+==============
+
+Each record below gives the tool's own lines, the diagnosis, the fix that
+followed and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Run
+     - Record
+     - Decided
+   * - 01
+     - ``01_first_synthesis.rst``
+     - Two lanes, from the first synthesis at both lane counts
+   * - 02
+     - ``02_trial_placement.rst``
+     - Copy engine ring buffer, test_mode repair, hold with delay cells
+   * - 03
+     - ``03_frozen_netlist.rst``
+     - RTL and outline freeze, banks on their leaf nets
+   * - 04
+     - ``04_first_full_pass.rst``
+     - Global routing settings; detailed routing and sign-off of the frozen
+       netlist
