@@ -113,14 +113,112 @@ area with the banks rose from 15,333 to 15,515 um2.
 3. Detailed Routing
 ===================
 
-DETAILED_ROUTE
+Detailed routing (``flow/scripts/detail_route.tcl``, 15 threads) started
+from that database. The violation count after each pass, from
+``build/backend/logs/5_route.log``, was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30
+
+   * - Pass
+     - Violations
+     - Elapsed (min)
+   * - 0
+     - 44,509
+     - 22.6
+   * - 1
+     - 14,875
+     - about 20
+   * - 2
+     - 13,954
+     - about 20
+   * - 3
+     - 2,437
+     - 13.0
+   * - 4
+     - 1,172
+     - about 6
+   * - 5
+     - 840
+     - about 5
+   * - 6
+     - 631
+     - about 5
+
+The first pass's violations were mostly M2 to M4 end-of-line keep-outs
+(10,965 on M2) and shorts (4,668 on M2), spread over the block. After the
+fourth pass the rest were::
+
+    Viol/Layer     M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6
+    CutSpcTbl       0    0    0    0   84    0   47    0    7    0    1
+    EOL             0   93    0   64    0   50    0   12    0    6    0
+    Metal Spacing   4   68    0  202    0   45    0   11    0    6    0
+    Short           0  237   19  141    4  125    7   34    2   28    0
+    eolKeepOut      0  444    0  215    0  304    0   73    0   24    0
+
+The memory peak was 29.2 GB. The run was stopped while still converging,
+and it left no routed database.
 
 4. Finish, Views and Checks
 ===========================
 
-FINISH
+Not run. The finish stage, the hand-off views and the project's own
+checks wait for a routed database. The finish stage was tried on the clock-tree
+database only, to test fill and GDS streaming (0 errors, 98 cells, the banks
+as black boxes).
 
 5. Sign-off
 ===========
 
-SIGNOFF
+Not run on a routed database. On the clock-tree database of run 03 (its
+nets renamed apart from instances, as the finish stage does) the checks
+below were run with the sign-off configuration of commit 81ceec3 and
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Check
+     - Result
+     - Note
+   * - structure
+     - pass
+     - 1 listed latch, 24 listed constant outputs
+   * - crossings
+     - pass
+     - 7 of 7 items in the functional mode
+   * - equiv
+     - pass
+     - compared with scan_en and test_mode at 0
+   * - gatesim
+     - pass
+     - 24 of 24 items
+   * - coverage
+     - pass
+     - 99.6% of lines and 99.4% of branches
+   * - mutants
+     - pass
+     - 90.0% (all) and 95.0% (control), four survivors
+   * - size
+     - pass
+     - 49,150 logic cells of the 100,000 ceiling
+   * - macros
+     - pass
+     - 7 of 7 items
+   * - grid
+     - fail
+     - 10,790 supply pins of clock and repair buffers on no net, because
+       ``global_connect`` runs only in the finish stage
+   * - power, ir
+     - error
+     - extraction found no routed net
+
+6. Open
+=======
+
+The next run routes this database to the end, finishes it and runs the full
+sign-off. The overflow over bank 4 calls for a placement guide that keeps the
+read adapters in the north channel, which needs a new placement and a new
+clock tree.

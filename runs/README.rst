@@ -6,7 +6,7 @@ Hillstar-MXU Runs
 ============
 
 Each run that decided something is listed below, failed ones included. Slack
-is at the slow corner (SS, 0.63 V, 100 C) with the specification's
+is the last figure the run reached (run 04: global routing), at the slow corner (SS, 0.63 V, 100 C) with the specification's
 uncertainty and 5% derates, hold at the fast corner, in ps. Overflow is the
 global router's total; DRC is the detailed router's violation count. Area is
 standard-cell area without the banks, in um2. A dash means the stage did not
@@ -49,12 +49,12 @@ produce the figure.
      - -
      - 9,715
    * - 04
-     - global routing (frozen netlist)
+     - detailed routing, pass 6 (frozen netlist)
      - 7.6
      - 0.0
      - 2.5
      - 1,104
-     - -
+     - 631
      - 9,897
 
 2. Run Records
