@@ -145,6 +145,9 @@ from that database. The violation count after each pass, from
    * - 6
      - 631
      - about 5
+   * - 7
+     - 498
+     - about 6
 
 The first pass's violations were mostly M2 to M4 end-of-line keep-outs
 (10,965 on M2) and shorts (4,668 on M2), spread over the block. After the

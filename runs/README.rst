@@ -49,12 +49,12 @@ produce the figure.
      - -
      - 9,715
    * - 04
-     - detailed routing, pass 6 (frozen netlist)
+     - detailed routing, pass 7 (frozen netlist)
      - 7.6
      - 0.0
      - 2.5
      - 1,104
-     - 631
+     - 498
      - 9,897
 
 2. Run Records

@@ -35,7 +35,7 @@ estimates.
 | Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, 931 reserved tracks kept free | run 03, `make flow-check` |
 | Scan | eight chains, shift at 100 MHz | 8 chains of 1,569 to 1,570 flip-flops | run 03 |
 | Static IR drop | at most 2% per rail | not run yet | - |
-| DRC and LVS | no error class beyond a stock block's | not run yet; detailed routing of run 04 stood at 631 violations after its seventh pass and was stopped while converging | run 04 |
+| DRC and LVS | no error class beyond a stock block's | not run yet; detailed routing of run 04 stood at 498 violations after its eighth pass and was stopped while converging | run 04 |
 | Sign-off | SIGNOFF PASS | full run not made yet; function, logic and early checks pass | runs 03 and 04 |
 
 ## Documents
