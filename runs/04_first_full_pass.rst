@@ -210,6 +210,11 @@ later.
    * - macros
      - pass
      - 7 of 7 items
+   * - rtl
+     - fail
+     - 1,392 of 12,604 registers' next states not shown equal to the RTL;
+       66 registers of the RTL and 56 of the netlist without a partner
+       (run 05 follows this up)
    * - grid
      - fail
      - 10,790 supply pins of clock and repair buffers on no net, because

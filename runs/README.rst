@@ -56,6 +56,14 @@ produce the figure.
      - 1,104
      - 498
      - 9,897
+   * - 05
+     - synthesis for the RTL proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Run Records
 ==============
@@ -83,3 +91,6 @@ followed and the figures before and after.
      - ``04_first_full_pass.rst``
      - Global routing settings; detailed routing and sign-off of the frozen
        netlist
+   * - 05
+     - ``05_rtl_proof.rst``
+     - Synthesis keeps every register apart for the RTL proof

@@ -42,14 +42,45 @@ read_verilog -overwrite $::env(FLOW_DIR)/synth/mxu_clock_gate.v
 hierarchy -check -top $top
 
 # Coarse synthesis, hierarchy kept
-synth -top $top -booth -run :fine
+# The steps of synth -run :fine are written out so that every register keeps
+# its RTL partner for the equivalence proof: no FSM recoding, no register
+# copied into a read port, and -keepdc, which keeps equal and constant
+# flip-flops apart since their start value is unknown.
+hierarchy -check -top $top
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
 
 # Fine synthesis with parallel-prefix carries in place of the stock adder map
-synth -top $top -noabc -run fine:check -extra-map +/choices/kogge-stone.v
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+# Constant registers on the free-running clock are dropped. Gated or
+# enabled ones stay, since the RTL holds their start value until loaded.
+opt_dff w:clk {%co:+[CLK]} {t:$dff} %i
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+hierarchy -check
+stat
+check
 
 # Registers named after the signal they hold
 yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_*LATCH*
-opt -purge
+opt -purge -keepdc
 
 # Flip-flops
 dfflibmap -liberty $seq_lib {*}$dont_use_args
