@@ -75,7 +75,7 @@ The congestion of the completed attempt, before repair, was:
      - 18 / 5
      - 1,104
 
-Of the 816 congested tiles in ``5_1_grt_congestion.rpt``, 608 lie at
+Of the 648 congested tiles in ``5_1_grt_congestion.rpt``, 610 lie at
 x = 90 to 120 um, y = 90 to 150 um, over bank 4 and in the north channel
 beside it. Their nets are bank read data (``u_cache/bank_rd``) and read
 adapter nets that cross bank 4 horizontally on M6, the only horizontal
@@ -113,9 +113,11 @@ area with the banks rose from 15,333 to 15,515 um2.
 3. Detailed Routing
 ===================
 
-Detailed routing (``flow/scripts/detail_route.tcl``, 15 threads) started
-from that database. The violation count after each pass, from
-``build/backend/logs/5_route.log``, was:
+Detailed routing (``flow/scripts/detail_route.tcl``) ran twice from that
+database: first with 15 threads, stopped after pass 7 when its session
+ended, and then again from the start with 13 threads. Both runs gave the
+same count after each pass they shared. The counts and the elapsed times of
+the second run, from ``build/backend/logs/5_route.log``, are:
 
 .. list-table::
    :header-rows: 1
@@ -126,42 +128,64 @@ from that database. The violation count after each pass, from
      - Elapsed (min)
    * - 0
      - 44,509
-     - 22.6
+     - 25.7
    * - 1
      - 14,875
-     - about 20
+     - 23.9
    * - 2
      - 13,954
-     - about 20
+     - 20.3
    * - 3
      - 2,437
-     - 13.0
+     - 13.4
    * - 4
      - 1,172
-     - about 6
+     - 5.5
    * - 5
      - 840
-     - about 5
+     - 4.8
    * - 6
      - 631
-     - about 5
+     - 5.0
    * - 7
      - 498
-     - about 6
+     - 6.8
+   * - 8
+     - 398
+     - 5.4
+   * - 9
+     - 324
+     - 7.3
+   * - 10
+     - 193
+     - 16.7
+   * - 11
+     - 167
+     - 12.4
+   * - 12
+     - 165
+     - 6.0
+   * - 13
+     - 165
+     - 11.6
 
 The first pass's violations were mostly M2 to M4 end-of-line keep-outs
-(10,965 on M2) and shorts (4,668 on M2), spread over the block. After the
-fourth pass the rest were::
+(10,965 on M2) and shorts (4,668 on M2), spread over the block. After pass
+13 the rest were::
 
-    Viol/Layer     M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6
-    CutSpcTbl       0    0    0    0   84    0   47    0    7    0    1
-    EOL             0   93    0   64    0   50    0   12    0    6    0
-    Metal Spacing   4   68    0  202    0   45    0   11    0    6    0
-    Short           0  237   19  141    4  125    7   34    2   28    0
-    eolKeepOut      0  444    0  215    0  304    0   73    0   24    0
+    Viol/Layer      M2   V2   M3   V3   M4   V4   M5   V5   M6
+    CutSpcTbl        0    0    0    7    0    7    0    3    0
+    EOL              6    0    2    0    2    0    4    0    0
+    Metal Spacing    4    0    9    0    3    0    2    0    0
+    Short           18    1    6    0   12    0    2    0   20
+    eolKeepOut      21    0    6    0   12    0   15    0    3
 
-The memory peak was 29.2 GB. The run was stopped while still converging,
-and it left no routed database.
+The count stood at 165 for two passes while each pass took 6 to 12 minutes
+on a few hard regions (CPU time 1.5 to 2 times the elapsed time with 13
+threads). The run was stopped in pass 14 as not converging, and it left no
+routed database. The 20 shorts on M6, the only horizontal layer over the
+north banks below M7, point at the global-routing overflow over bank 4; run
+06 moves the read adapters out of its way. The memory peak was 28.6 GB.
 
 4. Finish, Views and Checks
 ===========================
@@ -223,10 +247,11 @@ later.
      - error
      - extraction found no routed net
 
-6. Open
-=======
+6. Outcome
+==========
 
-The next run routes this database to the end, finishes it and runs the full
-sign-off. The overflow over bank 4 calls for a placement guide that keeps the
-read adapters in the north channel, which needs a new placement and a new
-clock tree.
+This netlist was not routed to the end and was not signed off. Two causes
+came out of it: the RTL proof fails on the synthesized netlist (run 05) and
+detailed routing stalls where the read adapters' nets cross bank 4 (run 06).
+Both are fixed in the flow, not in the RTL, and the next full pass starts
+from a new synthesis.

@@ -64,6 +64,22 @@ produce the figure.
      - -
      - -
      - -
+   * - 06 C
+     - global routing, run 05 netlist
+     - 6.8
+     - 0.0
+     - -4.6
+     - 785
+     - -
+     - 9,892
+   * - 06 D
+     - global routing, adapter pockets
+     - 10.6
+     - 0.0
+     - 5.0
+     - 643
+     - -
+     - 9,813
 
 2. Run Records
 ==============
@@ -94,3 +110,6 @@ followed and the figures before and after.
    * - 05
      - ``05_rtl_proof.rst``
      - Synthesis keeps every register apart for the RTL proof
+   * - 06
+     - ``06_adapter_pockets.rst``
+     - Read adapters in the pockets beside the north banks

@@ -49,14 +49,26 @@ def area(insts):
     return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
 
 
+def under(path):
+    found = [inst for inst in block.getInsts() if inst.getName().startswith(path + "/")]
+    if not found:
+        fail(f"no instance under {path}")
+    return found
+
+
 def band(name, insts, x1, y1, x2, y2):
-    """Inclusive region holding every instance of a unit."""
+    """Inclusive region inside the U holding every instance of a unit."""
     if x1 < west or x2 > east or y1 < bottom or y2 > top:
         fail(f"region {name} does not fit inside the banks")
-    region = odb.dbRegion_create(block, name)
-    region.setRegionType("INCLUSIVE")
-    odb.dbBox_create(region, x1, y1, x2, y2)
-    group = odb.dbGroup_create(region, name)
+    return region(name, insts, x1, y1, x2, y2)
+
+
+def region(name, insts, x1, y1, x2, y2):
+    """Inclusive region holding every instance of a unit."""
+    fence = odb.dbRegion_create(block, name)
+    fence.setRegionType("INCLUSIVE")
+    odb.dbBox_create(fence, x1, y1, x2, y2)
+    group = odb.dbGroup_create(fence, name)
     for inst in insts:
         group.addInst(inst)
     return f"{name:<10} {len(insts):>6} cells  ({x1 / dbu:7.2f} {y1 / dbu:7.2f}) to ({x2 / dbu:7.2f} {y2 / dbu:7.2f})"
@@ -92,6 +104,15 @@ lines.append(band("copy", copy, start + divider_width, band_bottom, start + divi
 # The ring node sits at the south-west corner of the centre, next to its pins
 lines.append(guide("ring_node", members("mxu_ring_node"), west, bottom,
                    flow_settings.number(settings, "RING_GUIDE_DENSITY"))[0])
+
+# Each read adapter takes the pocket between a bank column and the north
+# banks. Spread over both sides of bank 4, adapter 0 had its own nets cross
+# the bank on M6, the only free horizontal layer there, and global routing
+# overflowed over it.
+north_left = min(box.xMin() for box in north_banks) - halo
+north_right = max(box.xMax() for box in north_banks) + halo
+lines.append(region("adapter1", under("u_cache/u_read_adapter1"), west, top, north_left, core.yMax()))
+lines.append(region("adapter0", under("u_cache/u_read_adapter0"), north_right, top, east, core.yMax()))
 
 design.writeDb(f"{build}/guided.odb")
 with open(f"{build}/place_guides.rpt", "w") as report:
