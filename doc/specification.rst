@@ -498,7 +498,10 @@ The outline was frozen with the RTL at commit 3daa481. The die is
 1.08 um, and holds 931 reserved M7 tracks. It gives the frozen netlist a
 starting utilization of 46.9% (run 03), and the floorplan keeps it for later
 netlists. A change to the RTL after freeze needs a cause shown by a report, a
-review or a failing test.
+review or a failing test. Synthesis changed after the freeze without an RTL
+change: it keeps equal and constant flip-flops apart and does not recode
+state machines, so that every register has its RTL partner in the
+equivalence proof. That netlist starts at 47.0% (run 05).
 
 9.2 Placement
 -------------
@@ -512,10 +515,13 @@ gates of a FinFET process run in one direction across the die, so only R0, MX,
 MY and R180 are allowed. If the outline is too low for three banks a side with
 their halos, the columns hold two banks each and the north row four.
 
-Bank capture, address and write registers are placed beside each bank's pin
-edge. The permutation and the adapter output registers form a ring inside the
-banks, and the lanes occupy the centre. The divider and the copy engine sit
-between the lanes and the north banks. The south band, between the bank
+Address and write registers are placed beside each bank's pin edge, and the
+lanes occupy the centre. Each read adapter, its capture registers included,
+is held in a placement region in the pocket between a bank column and the
+north banks: adapter 1 in the north-west pocket and adapter 0 in the
+north-east one. Spread over both sides of a north bank, an adapter's own
+nets crossed the bank on M6 and global routing overflowed there (run 06).
+The divider and the copy engine sit between the lanes and the north banks. The south band, between the bank
 columns, holds the DMA, the queue, the dispatcher and their pins. The ring
 node sits at the south-west corner of the centre, with its input pins on the
 west edge and its output pins on the east edge.
@@ -537,7 +543,8 @@ timing repair may use SLVT for at most 32% of cells.
 The timing budget at the slow corner (SS, 0.63 V, 100 C) is the period less
 35 ps of setup uncertainty and a 5% derate, about 1.15 ns of path. The SRAM
 read stage has about 0.85 ns left after the macro's derated clock-to-output,
-so the capture registers stand within 20 um of the bank pins. The banks'
+which has to cover the wire and buffers from a bank to the capture registers
+in its adapter's region. The banks'
 inputs need about 50 ps of hold at every corner, so their clock pins hang on
 the register tree, and room is left beside the pin edges for hold buffers.
 
