@@ -501,7 +501,7 @@ netlists. A change to the RTL after freeze needs a cause shown by a report, a
 review or a failing test. Synthesis changed after the freeze without an RTL
 change: it keeps equal and constant flip-flops apart and does not recode
 state machines, so that every register has its RTL partner in the
-equivalence proof. That netlist starts at 47.0% (run 05).
+equivalence proof. That netlist starts at 47.0% (run 06).
 
 9.2 Placement
 -------------
