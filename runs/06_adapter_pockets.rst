@@ -91,6 +91,12 @@ each north bank's pins face the channel between the two north banks, so
 the read data of bank 4 crosses bank 4 to reach adapter 0, and that of
 bank 3 crosses bank 3 to reach adapter 1.
 
+The project's scan shift simulation and four-state simulation were run on
+the netlist of variant D's global-route database (written with
+``write_verilog``, taps left out). The scan shift passed on all 8 chains
+(12,590 scan flip-flops, chains 6 and 7 inverting), and the four-state run
+passed 428 checks with no control output unknown after reset.
+
 5. Outcome
 ==========
 
