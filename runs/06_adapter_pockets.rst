@@ -6,9 +6,10 @@ Run 06: New Netlist and Read Adapter Pockets
 ==========
 
 This run takes the netlist of run 05 through placement, the clock tree and
-global routing twice: once with the placement guides of run 04 (variant C)
-and once with each read adapter held in the pocket between a bank column and
-the north banks (variant D). Detailed routing of run 04 had stalled at 165
+global routing with three sets of placement guides: those of run 04
+(variant C), each read adapter held in the pocket between a bank column and
+the north banks (variant D), and both adapters in one band below the north
+banks (variant E). Detailed routing of run 04 had stalled at 165
 violations, with shorts on M6 over bank 4.
 
 2. Cause
@@ -97,10 +98,17 @@ the netlist of variant D's global-route database (written with
 (12,590 scan flip-flops, chains 6 and 7 inverting), and the four-state run
 passed 428 checks with no control output unknown after reset.
 
+A third placement (variant E) put both adapters in the band between the
+lanes and the north banks, centred below the channel between the north
+banks, and moved the divider and the copy engine into the pockets. Its
+clock tree closed at +11.2 ps setup and +5.0 ps hold, but global routing
+overflowed far more: 3,839 in the first report (2,520 on M4 and 784 on
+M6), with 912,681 um of wire against 857,819 um for variant D. The read
+data of the column banks then runs horizontally into one band. Variant E
+was not taken further.
+
 5. Outcome
 ==========
 
 Variant D became the flow, and its database went on to detailed routing
-(run 07). The remaining crossing calls for the adapters' capture stages to
-sit below the channel between the north banks, where the read data of all
-eight banks arrives without crossing a bank.
+(run 07).

@@ -113,3 +113,6 @@ followed and the figures before and after.
    * - 06
      - ``06_adapter_pockets.rst``
      - Read adapters in the pockets beside the north banks
+   * - 07
+     - ``07_routing_pockets.rst``
+     - Detailed routing of run 06, variant D

@@ -1,0 +1,79 @@
+==========================================
+Run 07: Detailed Routing with Adapter Pockets
+==========================================
+
+1. Purpose
+==========
+
+This run routes the global-route database of run 06, variant D (netlist of
+run 05, read adapters in the pockets beside the north banks), with
+``flow/scripts/detail_route.tcl`` and 15 threads, and then finishes it and
+runs the full sign-off.
+
+2. Detailed Routing
+===================
+
+The violation count and the elapsed time of each pass, from
+``build/backend/logs/5_route.log``, are compared below with the second
+routing of run 04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pass
+     - Violations, run 07
+     - Elapsed (min), run 07
+     - Violations, run 04
+   * - 0
+     - 41,996
+     - 18.2
+     - 44,509
+   * - 1
+     - 13,241
+     - 21.6
+     - 14,875
+   * - 2
+     - 12,156
+     - 17.5
+     - 13,954
+   * - 3
+     - 1,929
+     - 10.7
+     - 2,437
+   * - 4
+     - 760
+     - 4.2
+     - 1,172
+   * - 5
+     - 339
+     - 2.7
+     - 840
+   * - 6
+     - 267
+     - 3.6
+     - 631
+   * - 7
+     - 215
+     - 3.8
+     - 498
+   * - 8
+     - 212
+     - 4.2
+     - 398
+   * - 9
+     - 175
+     - 6.7
+     - 324
+
+After pass 7 the violations were::
+
+    Viol/Layer      M2   V2   M3   V3   M4   V4   M5   V5   M6
+    CutSpcTbl        0    0    0    9    0    4    0    2    0
+    EOL              8    0    5    0    4    0    1    0    0
+    Metal Spacing   10    0   26    0    4    0    1    0    0
+    Short           37    1    8    0   12    0    0    0   10
+    eolKeepOut      30    0   19    0   21    0    3    0    0
+
+The shorts on M6 fell from 20 in run 04 to 10. The memory peak was
+29.4 GB.
