@@ -103,9 +103,10 @@ lanes and the north banks, centred below the channel between the north
 banks, and moved the divider and the copy engine into the pockets. Its
 clock tree closed at +11.2 ps setup and +5.0 ps hold, but global routing
 overflowed far more: 3,839 in the first report (2,520 on M4 and 784 on
-M6), with 912,681 um of wire against 857,819 um for variant D. The read
-data of the column banks then runs horizontally into one band. Variant E
-was not taken further.
+M6), with 912,681 um of wire against 857,819 um for variant D, and repair
+at global routing ended at -54.4 ps setup and -3.9 ps hold. The read data
+of the column banks then runs horizontally into one band. Variant E was not
+taken further.
 
 5. Outcome
 ==========
