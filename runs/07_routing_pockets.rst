@@ -65,6 +65,18 @@ routing of run 04.
      - 175
      - 6.7
      - 324
+   * - 10
+     - 95
+     - 4.0
+     - 193
+   * - 11
+     - 69
+     - 4.8
+     - 167
+   * - 12
+     - 69
+     - 3.1
+     - 165
 
 After pass 7 the violations were::
 
@@ -75,5 +87,15 @@ After pass 7 the violations were::
     Short           37    1    8    0   12    0    0    0   10
     eolKeepOut      30    0   19    0   21    0    3    0    0
 
-The shorts on M6 fell from 20 in run 04 to 10. The memory peak was
-29.4 GB.
+The shorts on M6 fell from 20 in run 04 to 10. Passes 11 and 12 worked on
+guide tiles and pass 13 on stubborn tiles, the router's last phase. After
+pass 12 the violations were::
+
+    Viol/Layer      M2   M3   V3   M4   M5   V5   M6   V6
+    CutSpcTbl        0    0    1    0    0    1    0    1
+    EOL              0    3    0    4    0    0    0    0
+    Metal Spacing    1    9    0    5    0    0    0    0
+    Short            9    1    0    2    0    0    7    0
+    eolKeepOut       0    7    0   15    3    0    0    0
+
+The memory peak was 29.4 GB.
