@@ -77,6 +77,18 @@ routing of run 04.
      - 69
      - 3.1
      - 165
+   * - 13
+     - 8
+     - 13.3
+     - -
+   * - 14
+     - 8
+     - 0.4
+     - -
+   * - 15
+     - 8
+     - 0.4
+     - -
 
 After pass 7 the violations were::
 
