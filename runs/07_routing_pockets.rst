@@ -110,4 +110,13 @@ pass 12 the violations were::
     Short            9    1    0    2    0    0    7    0
     eolKeepOut       0    7    0   15    3    0    0    0
 
-The memory peak was 29.4 GB.
+From pass 16 on a single violation was left. The router ran its 64 passes
+and wrote the database with it, from ``5_route_drc.rpt``::
+
+    violation type: Metal Spacing
+        srcs: inst:u_cache/u_bank4/u_sram net:wp_data\[1318\]
+        bbox = (97.4030, 110.8080) - (97.4160, 110.8260) on Layer M2
+
+It is an M2 wire 13 nm from the obstruction at bank 4's pin edge.
+``check_antennas`` found no violation, so no antenna repair followed. The
+memory peak was 29.4 GB, and detailed routing took 2 h 25 min.

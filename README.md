@@ -37,7 +37,7 @@ typical-only model, so they are estimates.
 | Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, 931 reserved tracks kept free | run 06, `make flow-check` |
 | Scan | eight chains, shift at 100 MHz | 8 chains of 1,573 to 1,574 flip-flops | run 06 |
 | Static IR drop | at most 2% per rail | not run yet | - |
-| DRC and LVS | no error class beyond a stock block's | not run yet; detailed routing of run 07 stood at 8 violations after pass 15, in the router's last phase; run 04 had stalled at 165 and was stopped | runs 04, 07 |
+| DRC and LVS | no error class beyond a stock block's | not run yet; detailed routing of run 07 ended with 1 violation (an M2 wire 13 nm from bank 4's pin edge); run 04 had stalled at 165 and was stopped | runs 04, 07 |
 | Sign-off | SIGNOFF PASS | full run not made yet; the RTL proof failed on the netlist of run 04 and passes on that of run 05; early checks pass | runs 04 to 06 |
 
 ## Documents
