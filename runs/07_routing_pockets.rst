@@ -120,3 +120,37 @@ and wrote the database with it, from ``5_route_drc.rpt``::
 It is an M2 wire 13 nm from the obstruction at bank 4's pin edge.
 ``check_antennas`` found no violation, so no antenna repair followed. The
 memory peak was 29.4 GB, and detailed routing took 2 h 25 min.
+
+3. Extracted Timing After Routing
+=================================
+
+The routing stage extracts the routed database and reports it
+(``5_route_slack.txt``, ps). Global routing had estimated +10.6 ps setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - Slow
+     - -110.9
+     - -11,170.8
+     - -4.1
+     - -4.1
+   * - Fast
+     - 306.1
+     - 0.0
+     - -5.2
+     - -20.7
+
+The worst setup paths run from the copy engine's write request
+(``u_copy/wr_req_reg``) through the arbiter's grant and the write scatter's
+select tree to the write registers beside the banks
+(``u_cache/u_write_scatter/gen_write[1].word_q[15]_reg``, -110.9 ps). On the
+routed wires the select buffers drive 31 to 47 fF with slews of 200 to
+240 ps, and the capture clock arrives 66 ps before the launch clock. Repair
+on the routed database (``make eco``) followed.
