@@ -117,8 +117,8 @@ whose cover has not run yet says so.
      - moderate
      - Superseded by entry 13: the north banks stand upright, so the M5
        straps cross their stripes as over the other banks.
-     - Sign-off ``grid`` and ``macros`` checks (not run yet) and the flow's
-       supply-connection check.
+     - Sign-off ``grid`` and ``macros`` checks, both passed in run 07, and
+       the flow's supply-connection check.
    * - 11
      - Clearing a single interrupt pending bit can erase a completion that
        software has not seen: I2 completes after software read the status

@@ -154,3 +154,85 @@ select tree to the write registers beside the banks
 routed wires the select buffers drive 31 to 47 fF with slews of 200 to
 240 ps, and the capture clock arrives 66 ps before the launch clock. Repair
 on the routed database (``make eco``) followed.
+
+4. Finish and Sign-off
+======================
+
+The finish stage filled the rows, wrote the final database, DEF and GDS of
+the routed database (before repair) and extracted it. The full sign-off
+(``signoff run signoff/hillstar_mxu.toml -j 12 --record``) ran on it, in both
+modes at SS, TT and FF. Its results by check are listed below, from
+``build/signoff/full``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figures
+   * - lock, design, bench
+     - pass
+     - 16 of 16 bench items
+   * - coverage
+     - pass
+     - 99.6% of lines, 99.4% of branches
+   * - mutants, gatesim
+     - pass
+     - 24 of 24 gate-level items
+   * - size
+     - pass
+     - 49,147 logic cells
+   * - structure, crossings, equiv
+     - pass
+     - 7, 7 and 6 items
+   * - rtl
+     - fail
+     - 2 of 12,662 next states differ (``rp0_valid``,
+       ``u_regs.write_data``), 15 netlist registers without a partner
+   * - placement, grid, macros
+     - pass
+     - 4, 7 and 7 items
+   * - parasitics, corners
+     - pass
+     - 3 and 11 items
+   * - slack
+     - fail
+     - setup -110.9 ps in the functional mode at SS (246 endpoints); hold
+       -5.2 ps at FF; in shift mode -3.29 ns setup and -2.85 ns recovery
+       from ``ring_rst_n``
+   * - electrical
+     - fail
+     - 1,096 pins over 0.32 ns slew at SS, worst 0.521 ns; one pin
+       23.08 fF against 23.04 fF
+   * - clocks
+     - fail
+     - 113 clock pins at up to 125 ps slew at TT against 60 ps
+   * - sdc, constrained, exceptions
+     - pass
+     - 23, 19 and 3 items
+   * - power, ir
+     - pass
+     - static drop with the supply on the M9 pins
+   * - drc
+     - pass
+     - 54 of 270 windows; 38,051 markers in 16 rules that stock blocks
+       break too
+   * - lvs
+     - pass
+     - 7 of 7 items, metal and vias traced to every pin
+   * - antenna, frozen, rebuilt
+     - N/A
+     - no antenna rules in the kit; nothing frozen or listed
+
+The project's own checks on the final database and the hand-off netlist
+(``make checks``, then the two simulations by hand after the layout check
+stopped the target): utilization 53.0% of 18,358.8 um2, SLVT 238 of 62,081
+cells (0.4%), no M7 shape on a reserved track, the abstract leaves all 931
+reserved tracks open and obstructs the 1,862 others, 555 signal ports on
+their edges and all banks in their orientations pass. The clk tree fails
+the project's skew limit of 62.5 ps: 148.5 ps at slow and 101.3 ps at fast,
+with 439.8 ps of insertion. The scan shift simulation passed on all 8
+chains and the four-state simulation passed 428 checks.
+
+Every miss stands in ``signoff/pending``.

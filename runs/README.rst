@@ -80,6 +80,14 @@ produce the figure.
      - 643
      - -
      - 9,813
+   * - 07
+     - detailed routing and full sign-off
+     - -110.9
+     - -11,170.8
+     - -5.2
+     - -
+     - 1
+     - 9,813
 
 2. Run Records
 ==============
@@ -115,4 +123,4 @@ followed and the figures before and after.
      - Read adapters in the pockets beside the north banks
    * - 07
      - ``07_routing_pockets.rst``
-     - Detailed routing of run 06, variant D
+     - Detailed routing of run 06, variant D, and the first full sign-off

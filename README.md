@@ -8,37 +8,36 @@ elementwise operations, an iterative divider, a copy and transpose engine and
 an AXI4 DMA engine with 128-bit data. The core runs at 800 MHz; configuration
 arrives on a 50 MHz register ring.
 
-![Placement of the run 05 netlist with the read adapters in the pockets beside the north banks, run 06](runs/images/06_place.png)
+![Routed layout of run 07, banks as black boxes](runs/images/07_final.png)
 
 ## Targets and results
 
-The block is not signed off, and the full sign-off has not run yet. RTL and
-outline are frozen at commit 3daa481 (178.752 x 149.310 um). Synthesis was
-changed after the freeze so that every register keeps its RTL partner for
-the equivalence proof (run 05), and the read adapters were given placement
-regions (run 06). The table compares the specification's targets with the
-latest measurements, from the flow of commit c87b8f5 unless the source says
-otherwise. Each figure names its run, and `runs/README.rst` lists the runs.
-Timing figures rest on global-route parasitic estimates and on the banks'
-typical-only model, so they are estimates.
+The block is not signed off. The full sign-off ran once, on the routed
+layout of run 07 before repair on the routed database, and failed on slack,
+electrical, clocks and rtl. Every miss stands in `signoff/pending` with its
+figure. RTL and outline are frozen at commit 3daa481 (178.752 x 149.310 um).
+Synthesis was changed after the freeze so that every register keeps its RTL
+partner for the equivalence proof (run 05), and the read adapters were given
+placement regions (run 06). Each figure below names its run, and
+`runs/README.rst` lists the runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | +10.6 ps on global-route estimates; extracted timing not run yet | run 06 |
-| Hold at FF and SS | slack >= 0 | +5.0 ps (FF), +11.0 ps (SS) on global-route estimates | run 06 |
-| Ring clock | 50 MHz, asynchronous | +9,902 ps on global-route estimates (netlist of run 04) | run 04 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | -110.9 ps after routing, extracted (246 endpoints); repair on the routed database reached +10.8 ps on its own estimates, not signed off | run 07 |
+| Hold at FF and SS | slack >= 0 | -5.2 ps (FF), -4.1 ps (SS) after routing, extracted | run 07 |
+| Ring clock | 50 MHz, asynchronous | not reported apart from the core clock; in shift mode `ring_rst_n` misses by 3.29 ns, a constraint gap | run 07 |
 | Lanes | 2 to 4 | 2 | run 01 |
 | 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,202 (16,404 at two lanes) | top-level bench |
 | Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | top-level bench |
-| Placed cells | about 50,000 | 62,081 standard cells after global routing, taps left out; 49,150 logic cells by sign-off's count on the netlist of run 03 | run 06, run 03 |
+| Placed cells | about 50,000 | 62,081 standard cells, taps left out; 49,147 logic cells by sign-off's count | run 07 |
 | Outline | about 1.2:1 | 1.197:1, 178.752 x 149.310 um | run 03 |
-| Starting utilization | 47% | 47.0% | run 06 |
-| SLVT share | at most 32% of cells | 0.38% (238 cells) | run 06 |
-| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, 931 reserved tracks kept free | run 06, `make flow-check` |
-| Scan | eight chains, shift at 100 MHz | 8 chains of 1,573 to 1,574 flip-flops | run 06 |
-| Static IR drop | at most 2% per rail | not run yet | - |
-| DRC and LVS | no error class beyond a stock block's | not run yet; detailed routing of run 07 ended with 1 violation (an M2 wire 13 nm from bank 4's pin edge); run 04 had stalled at 165 and was stopped | runs 04, 07 |
-| Sign-off | SIGNOFF PASS | full run not made yet; the RTL proof failed on the netlist of run 04 and passes on that of run 05; early checks pass | runs 04 to 06 |
+| Starting utilization | 47% | 47.0%; 53.0% after routing and fill | runs 06, 07 |
+| SLVT share | at most 32% of cells | 0.4% (238 cells) | run 07 |
+| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, no shape on the 931 reserved tracks, abstract leaves them open | run 07, `make checks` |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 1,573 to 1,574 flip-flops, shift simulation passes on the final netlist | run 07 |
+| Static IR drop | at most 2% per rail | sign-off `ir` passes | run 07 |
+| DRC and LVS | no error class beyond a stock block's | sign-off `drc` and `lvs` pass | run 07 |
+| Sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks and rtl fail, listed in `signoff/pending` | run 07 |
 
 ## Documents
 
