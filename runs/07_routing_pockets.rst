@@ -211,9 +211,17 @@ modes at SS, TT and FF. Its results by check are listed below, from
    * - sdc, constrained, exceptions
      - pass
      - 23, 19 and 3 items
+   * - routing
+     - fail
+     - 1 M2 spacing marker, ``wp_data[1318]`` at bank 4's pin edge, the
+       router's own last violation
    * - power, ir
      - pass
-     - static drop with the supply on the M9 pins
+     - 55.1 mW (42.6 mW in the banks); static drop 1.67% (11.7 mV) with
+       the supply on the M9 pins
+   * - goals
+     - pass
+     - 2 of 2 items
    * - drc
      - pass
      - 54 of 270 windows; 38,051 markers in 16 rules that stock blocks
@@ -221,9 +229,13 @@ modes at SS, TT and FF. Its results by check are listed below, from
    * - lvs
      - pass
      - 7 of 7 items, metal and vias traced to every pin
-   * - antenna, frozen, rebuilt
+   * - antenna, frozen, rebuilt, levels, faults, record
      - N/A
-     - no antenna rules in the kit; nothing frozen or listed
+     - no antenna rules in the kit, nothing frozen, listed or hardened;
+       the run wrote ``runs/signoff.csv``
+
+The verdict was ``SIGNOFF FAIL hillstar_mxu (not signed off): 23 passed;
+failed: rtl, routing, slack, clocks, electrical``.
 
 The project's own checks on the final database and the hand-off netlist
 (``make checks``, then the two simulations by hand after the layout check

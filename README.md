@@ -14,7 +14,7 @@ arrives on a 50 MHz register ring.
 
 The block is not signed off. The full sign-off ran once, on the routed
 layout of run 07 before repair on the routed database, and failed on slack,
-electrical, clocks and rtl. Every miss stands in `signoff/pending` with its
+electrical, clocks, routing and rtl. Every miss stands in `signoff/pending` with its
 figure. RTL and outline are frozen at commit 3daa481 (178.752 x 149.310 um).
 Synthesis was changed after the freeze so that every register keeps its RTL
 partner for the equivalence proof (run 05), and the read adapters were given
@@ -35,9 +35,9 @@ placement regions (run 06). Each figure below names its run, and
 | SLVT share | at most 32% of cells | 0.4% (238 cells) | run 07 |
 | Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, no shape on the 931 reserved tracks, abstract leaves them open | run 07, `make checks` |
 | Scan | eight chains, shift at 100 MHz | 8 chains of 1,573 to 1,574 flip-flops, shift simulation passes on the final netlist | run 07 |
-| Static IR drop | at most 2% per rail | sign-off `ir` passes | run 07 |
-| DRC and LVS | no error class beyond a stock block's | sign-off `drc` and `lvs` pass | run 07 |
-| Sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks and rtl fail, listed in `signoff/pending` | run 07 |
+| Static IR drop | at most 2% per rail | 1.67% (11.7 mV), sign-off `ir` passes | run 07 |
+| DRC and LVS | no error class beyond a stock block's | `drc` passes (0 violations in 54 of 270 windows, 38,051 stock markers), `lvs` passes; `routing` finds 1 M2 spacing marker at bank 4 | run 07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; rtl, routing, slack, clocks and electrical fail, listed in `signoff/pending` | run 07 |
 
 ## Documents
 
