@@ -3,7 +3,7 @@ Hillstar-MXU Integration Notes
 ==========================================
 
 Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
-``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 12,558 scan
+``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 12,590 scan
 flip-flops, runs on ``clk`` at 800 MHz and on ``ring_clk`` at 50 MHz, and
 meets the SoC at an instruction port, an AXI4 manager port, an interrupt, the
 configuration ring and eight scan chains. The function of each port is
@@ -25,8 +25,8 @@ stage no longer recomputes it from the netlist. It was derived from the cell
 area of that netlist with scan flip-flops (8,618.7 um2) as the Hillstar-MXU
 Specification, section 9.1, describes, and gives a starting utilization of
 46.9% (run 03, ``build/flow/floorplan.rpt``). A SoC floorplan can plan with
-this size. The outline has been placed and given a clock tree but has not yet
-been routed (section 8).
+this size. The outline has been routed (run 07), and the views of section 1.2
+come from that layout. It is not signed off yet.
 
 The banks are placed as listed below (run 03, ``build/flow/place.odb``). Each
 position is the lower-left corner of the bank's 16.720 x 42.000 um abstract.
@@ -84,9 +84,11 @@ position is the lower-left corner of the bank's 16.720 x 42.000 um abstract.
 1.2 Views
 ---------
 
-The hand-off views and the targets that write them are listed below. None of
-them has been written yet, because the frozen outline has not been routed or
-finished.
+The hand-off views and the targets that write them are listed below. They
+were written from the routed layout of run 07, before repair on the routed
+database, and are built files that are not kept in the repository. That
+layout misses setup and the slew limits (see the Hillstar-MXU README), so
+its timing views are not for sign-off at the SoC level.
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +457,9 @@ frozen outline. Each strip ends 0.048 um (half the M7 width plus its
 spacing) from the centre of the reserved track beside it, so every reserved
 track stays open to a SoC router while every other M7 track is obstructed.
 The layout checks fail on an abstract that has an M7 shape closer than that
-to a reserved track centre or leaves an unreserved M7 track open. The
-abstract has not yet been written from a routed database, so these
-obstructions have not been seen in a hand-off view.
+to a reserved track centre or leaves an unreserved M7 track open. On the
+abstract written from the routed layout of run 07, all 931 reserved tracks
+are open and the 1,862 others are obstructed.
 
 5. Clocks and resets
 ====================
@@ -648,8 +650,8 @@ it is not ordered against other managers.
 ================
 
 All flip-flops except the six of the reset synchronizers are scan
-flip-flops, 12,558 in all. They form eight chains from ``scan_in[i]`` to
-``scan_out[i]``, whose lengths in run 03 are listed below.
+flip-flops, 12,590 in all. They form eight chains from ``scan_in[i]`` to
+``scan_out[i]``, whose lengths in run 07 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -661,20 +663,20 @@ flip-flops, 12,558 in all. They form eight chains from ``scan_in[i]`` to
      - ``scan_in`` clock
      - Contents
    * - 0 to 5
-     - 1,570 each
+     - 1,574 each
      - no
      - ``clk``
      - core flip-flops
    * - 6
-     - 1,569
+     - 1,573
      - yes
      - ``clk``
      - core flip-flops
    * - 7
-     - 1,569
+     - 1,573
      - yes
      - ``ring_clk``
-     - 165 ring flip-flops, lockup latch, 1,404 core flip-flops
+     - 165 ring flip-flops, lockup latch, 1,408 core flip-flops
 
 Chain 7 starts with the 165 ring-domain flip-flops, clocked by ``ring_clk``.
 They are followed by the lockup latch ``scan_lockup_ring``, which is
@@ -683,7 +685,7 @@ flip-flop passes its scan input to its QN output inverted, so a chain of odd
 length returns the complement of the shifted pattern at ``scan_out``. The
 chains are stitched by placed location after global placement, so their
 order changes with each placement run and must be taken from the netlist of
-the hand-off views. A full load takes 1,570 shift cycles.
+the hand-off views. A full load takes 1,574 shift cycles.
 
 The test controls are used as follows.
 
@@ -742,16 +744,17 @@ and built its clock tree, and from the files listed below.
        ``build/flow/4_cts.odb``
      - From the database. The reports and both databases agree.
    * - M7 obstruction strips of the abstract
-     - ``flow/scripts/views.tcl`` applied to the frozen die
-     - Computed. Not yet written from a routed database.
+     - ``build/views/hillstar_mxu.lef`` of run 07, read by
+       ``scripts/check_layout.py``
+     - From the routed layout.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
      - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand
      - Constraints.
    * - IR budget, power
      - Hillstar-MXU Specification, section 10
-     - Estimate. The bank power comes from the abstract model, and no IR
-       drop analysis has been run.
+     - Estimate. Sign-off of run 07 gives 55.1 mW and a static drop of
+       1.67%, with the bank power taken from the abstract model.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
