@@ -248,3 +248,20 @@ with 439.8 ps of insertion. The scan shift simulation passed on all 8
 chains and the four-state simulation passed 428 checks.
 
 Every miss stands in ``signoff/pending``.
+
+5. Repair on the Routed Database
+================================
+
+``make eco`` (``flow/scripts/eco.tcl``, 4 threads) read the routed database
+with its SPEF. Electrical repair inserted 268 buffers on 281 nets for 280
+slew and 1 capacitance violations, setup repair resized 157 cells (120 of
+them to another threshold voltage) and reached +10.8 ps on its estimates,
+and hold repair inserted 212 buffers (+5.0 ps). It destroyed the wires of
+1,531 touched nets and rerouted them. Detailed routing then stopped in its
+first pass with::
+
+    [ERROR DRT-1231] Pin u_cache/u_write_scatter/gen_write\[0\].word_q\[62\]_reg/SE does not have access point
+
+so no repaired database was written. The pin belongs to a flip-flop that
+the repair did not touch. Destroying the wires of the nets on such pins too
+and routing again is the next step.
