@@ -235,7 +235,12 @@ modes at SS, TT and FF. Its results by check are listed below, from
        the run wrote ``runs/signoff.csv``
 
 The verdict was ``SIGNOFF FAIL hillstar_mxu (not signed off): 23 passed;
-failed: rtl, routing, slack, clocks, electrical``.
+failed: rtl, routing, slack, clocks, electrical``. Every miss was then
+written into ``signoff/pending``, and a second whole run on the same files,
+without ``--record`` (``build/signoff/full2``), ended with ``SIGNOFF OPEN
+hillstar_mxu (not signed off): 24 passed; open: rtl, routing, slack, clocks,
+electrical``. Its ``record`` check found all 21 figures within 2% of
+``runs/signoff.csv``.
 
 The project's own checks on the final database and the hand-off netlist
 (``make checks``, then the two simulations by hand after the layout check
