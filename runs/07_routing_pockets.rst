@@ -270,3 +270,17 @@ first pass with::
 so no repaired database was written. The pin belongs to a flip-flop that
 the repair did not touch. Destroying the wires of the nets on such pins too
 and routing again is the next step.
+
+6. Shift-Mode Reset Constraint
+==============================
+
+In shift mode, test mode hands ``ring_rst_n`` straight to the core-side
+registers, so the shift constraints held it to the 1,250 ps ring-to-core
+bound (-3.29 ns setup, -2.85 ns recovery at SS). The tester holds both
+resets inactive for the whole shift, so ``flow/constraints/shift.sdc`` now
+sets them to 1 by case analysis, in place of the false hold path it had from
+them. With that file on the same layout, ``--only
+slack,sdc,constrained,exceptions`` (``build/signoff/sdcfix``) met setup and
+recovery in shift mode, and ``sdc``, ``constrained`` and ``exceptions``
+passed. The two rows for these items left ``signoff/pending``; the whole
+runs above used the earlier file.

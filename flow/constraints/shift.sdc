@@ -89,6 +89,6 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # The synchronizer's first stage may capture either value, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# The tester holds both resets inactive for the whole shift, so their removal
-# at the reset synchronizers is not checked.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
+# The tester holds both resets inactive for the whole shift. Test mode hands
+# them straight to the registers, so they are constants here.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
