@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Run 04: First Full Pass of the Frozen Netlist
-==========================================
+=============================================
 
 1. Purpose
 ==========

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run 06: New Netlist and Read Adapter Pockets
-==========================================
+============================================
 
 1. Purpose
 ==========

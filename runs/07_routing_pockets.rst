@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Run 07: Detailed Routing with Adapter Pockets
-==========================================
+=============================================
 
 1. Purpose
 ==========
