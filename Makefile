@@ -10,7 +10,7 @@ THREADS      ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test unit lint cases model signoff signoff-checks views clean
+.PHONY: all test unit lint cases model signoff signoff-checks clean
 
 all: test
 
@@ -20,6 +20,7 @@ all: test
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include tb/bench.mk
 include model/model.mk
 include tests/unit/unit.mk
@@ -51,9 +52,14 @@ clean:
 # Sign-off from a clean build
 # ----------------------------------------------------------------------------
 
-# Every stage to GDS, the hand-off views, the project's own checks and the
-# full sign-off. It takes hours and runs outside CI.
+# Every stage to GDS with the repair on the routed database, the hand-off
+# views, the project's own checks, the full sign-off and the read-back of
+# the views. Each part after the views runs, and the target fails at the end
+# if any of them failed. It takes hours and runs outside CI.
 signoff:
 	$(MAKE) finish views
-	$(MAKE) checks
-	$(MAKE) signoff-run
+	status=0; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) views-check || status=1; \
+	exit $$status

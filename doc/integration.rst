@@ -84,59 +84,287 @@ position is the lower-left corner of the bank's 16.720 x 42.000 um abstract.
 1.2 Views
 ---------
 
-The hand-off views and the targets that write them are listed below. They
-were written from the routed layout of run 07, before repair on the routed
-database, and are built files that are not kept in the repository. That
-layout misses setup and the slew limits (see the Hillstar-MXU README), so
-its timing views are not for sign-off at the SoC level.
+The hand-off views are written by ``make views`` from the routed layout of
+run 07 (``build/flow/final.odb``, before repair on the routed database) into
+the directory ``build/views``. They are built files that are not kept in the
+repository. That layout misses setup and the slew limits (see the
+Hillstar-MXU README), so its timing views are not for sign-off at the SoC
+level. The rules are in ``flow/views.mk``, which the top-level Makefile
+includes. The views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 22 36 12 30
 
    * - View
-     - File
+     - File in ``build/views``
+     - Corner
      - Written by
    * - Layout (GDS)
-     - ``build/flow/final.gds``
-     - ``make -f flow/backend.mk finish``
-   * - Final database and DEF
-     - ``build/flow/final.odb``, ``build/flow/final.def``
-     - ``make -f flow/backend.mk finish``
+     - ``hillstar_mxu.gds``, a copy of ``build/flow/final.gds``
+     - all
+     - ``make finish``
    * - Abstract (LEF)
-     - ``build/views/hillstar_mxu.lef``
-     - ``make -f flow/backend.mk views``
-   * - Timing model, SS
-     - ``build/views/hillstar_mxu_slow.lib``
-     - ``make -f flow/backend.mk views``
-   * - Timing model, FF
-     - ``build/views/hillstar_mxu_fast.lib``
-     - ``make -f flow/backend.mk views``
+     - ``hillstar_mxu.lef``
+     - all
+     - ``flow/scripts/views.tcl``
+   * - Timing model
+     - ``hillstar_mxu_slow.lib``
+     - SS
+     - ``flow/scripts/views.tcl``
+   * - Timing model
+     - ``hillstar_mxu_fast.lib``
+     - FF
+     - ``flow/scripts/views.tcl``
    * - Netlist
-     - ``build/views/hillstar_mxu.v``
-     - ``make -f flow/backend.mk views``
+     - ``hillstar_mxu.v``
+     - all
+     - ``flow/scripts/views.tcl``
    * - Parasitics (SPEF)
-     - ``build/views/hillstar_mxu.spef``
-     - ``make -f flow/backend.mk views``
-   * - Constraints (SDC)
-     - ``build/views/func.sdc``, ``build/views/shift.sdc``
-     - ``make -f flow/backend.mk views``
+     - ``hillstar_mxu.spef``
+     - SS and FF
+     - ``flow/scripts/views.tcl``
+   * - Functional constraints
+     - ``func_slow.sdc``, ``func_fast.sdc``
+     - SS, FF
+     - ``flow/scripts/views_sdc.tcl``
+   * - Shift constraints
+     - ``shift_slow.sdc``, ``shift_fast.sdc``
+     - SS, FF
+     - ``flow/scripts/views_sdc.tcl``
 
-The views target reads ``build/flow/final.odb`` and writes the directory
-``build/views``. The top-level Makefile includes the same rule, so
-``make views`` runs it as well.
+The SS corner is 0.63 V and 100 C, the FF corner 0.77 V and 0 C. The
+netlist leaves out taps and fillers. The final database and DEF stay in
+``build/flow``.
 
-Each timing model is written in a session that loads only that corner,
+Each timing model is written in a session that loads only its own corner,
 because with both corners loaded the fast model would take the slow
-clock-to-output. The SS corner is 0.63 V and 100 C, the FF corner 0.77 V and
-0 C. The models cover the functional mode, with ``scan_en`` and ``test_mode``
-at 0 and no driving cell on the inputs. Their clocks are propagated, so the
-clock insertion delay lies inside the arcs. The bank has a typical view only
-(0.7 V, 25 C), which is read at both corners with a derate of 10%. Arcs that
-pass through a bank are therefore estimates. The netlist leaves out
-taps and fillers. The SPEF is the extraction of the SS session, and the
-kit's extraction rules have a single RC corner. The SDC files are copies of
-the constraints of section 5.
+clock-to-output. The session extracts the routed layout with the kit's
+rules, reads the result back and times the model from it. The models cover
+the functional mode, with ``scan_en`` and ``test_mode`` at 0 and no driving
+cell on the inputs. Their clocks are propagated, so the clock insertion delay
+lies inside the arcs.
+
+The kit's extraction rules (``rcx_patterns.rules``) hold a single RC corner,
+one density model. Sign-off extracts the layout once with the same rules and
+times SS, FF and TT on that one result. One SPEF therefore serves both
+corners. It is the extraction of the SS session, and its values equal those
+of the sign-off extraction of run 07, from which it differs only in the
+hierarchy divider of its names.
+
+The bank has a typical view only (0.7 V, 25 C), which is read at both
+corners with a derate of 10%. Every figure that rests on it is an estimate.
+In the functional mode no arc of the models passes a bank, as traced from the
+bank pins to the ports when the models are written, so the banks enter the
+models only as loads with the pin capacitance of that view. The header of
+each Liberty file says so. In the netlist and SPEF, paths through a bank are
+estimates in the same way, among them the worst hold path at FF (bank 0
+write enable).
+
+The constraints of section 5 count the port budgets from the mean clock
+arrival through a procedure of the sign-off tool, which an integrator does not
+have. The hand-off SDC files stand alone instead, one for each mode and
+corner. For each of them a session reads the released database with the
+hand-off SPEF and the repository's constraints of that mode, as sign-off
+does, and takes the register that the procedure chooses as nearest the mean.
+The late and early clock arrival at that register, derates included, then
+replace the reference pin. The late arrival is added to each max input delay
+and subtracted from each max output delay, and the early arrival likewise
+for the min delays. Each file names the register and the two arrivals in its
+comments, and says that it is generated and from what. The arrivals of run 07
+are listed below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 52 14 14
+
+   * - Mode
+     - Corner
+     - Register (clock pin)
+     - Late
+     - Early
+   * - func
+     - SS
+     - ``u_lanes/g_lane[0].u_fma/valid_pipe[1]_reg``
+     - 327.177
+     - 287.179
+   * - func
+     - FF
+     - ``u_copy/g_buffer[1].value[265]_reg``
+     - 194.153
+     - 169.916
+   * - shift
+     - SS
+     - ``u_lanes/g_lane[0].u_fma/operand_c[26]_reg``
+     - 330.146
+     - 289.619
+   * - shift
+     - FF
+     - ``u_divider/window_column[0]_reg``
+     - 196.843
+     - 173.756
+   * - both
+     - SS
+     - ``u_ring/status[24]_reg`` (``ring_clk``)
+     - 88.885
+     - 74.813
+   * - both
+     - FF
+     - ``u_ring_reset/stage1_reg`` (``ring_clk``)
+     - 52.662
+     - 44.955
+
+The rows without a clock name are those of ``clk``. In the functional mode
+the registers and arrivals are those that sign-off chose in run 07. In the
+shift mode sign-off chose the functional registers for ``clk`` as well, with
+a mean arrival 2.7 ps lower at SS and 3.3 ps lower at FF, because it reads
+the sequential libraries with one condition of the clock gates' falling arc
+removed (section 1.3).
+
+The SDC files propagate the clocks and set the derates. Sign-off also times
+recovery, removal and clock gating checks, which the read-back of
+section 1.3 enables in OpenSTA by the variables
+``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled``.
+
+1.3 Reading the views back
+--------------------------
+
+Two scripts read the views back in fresh OpenSTA sessions, and
+``make views-check`` runs both after ``make views``. Each fails when a
+figure differs from its reference by more than its tolerance.
+
+``scripts/read_views_netlist.tcl`` reads the kit's libraries of one corner,
+the netlist, the stand-alone SDC of one mode and the SPEF. It compares the
+worst setup and hold slack with the sign-off figures in
+``$(SIGNOFF_OUT)/report.json`` within 2 ps. It also compares the worst setup
+and hold slack of each port group of the SDC with those that the same
+constraints give with the reference pins, in the session that wrote the SDC,
+within the same tolerance. The results for run 07 are listed below, in ps.
+The functional figures are those of the full sign-off of run 07
+(``make views-check SIGNOFF_OUT=build/signoff/full2``) and the shift figures
+those of its timing rerun with the present shift constraints
+(``SIGNOFF_OUT=build/signoff/sdcfix``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 20 20 18
+
+   * - Mode
+     - Corner
+     - Check
+     - Sign-off
+     - Read back
+     - Result
+   * - func
+     - SS
+     - setup, hold
+     - -110.884, -4.072
+     - -110.884, -4.072
+     - pass
+   * - func
+     - FF
+     - setup, hold
+     - 322.256, -5.232
+     - 322.256, -5.232
+     - pass
+   * - shift
+     - SS
+     - setup, hold
+     - 801.520, -0.183
+     - 801.520, 16.275
+     - hold misses
+   * - shift
+     - FF
+     - setup, hold
+     - 1,015.380, -5.232
+     - 1,015.380, -5.232
+     - pass
+
+Every port group agrees with the reference pins within 0.001 ps in both
+modes and corners. The shift hold at SS misses because sign-off reads the
+sequential libraries with the condition ``(ENA) + (!ENA * SE)`` removed from
+the falling clock arc of the clock gates (``ICGx*``), while the read-back
+uses the kit's libraries as an integrator would. With sign-off's copies of
+those libraries the same session gives -0.183 ps. The full sign-off of
+run 07 itself timed the earlier shift constraints, which held ``rst_n`` and
+``ring_rst_n`` to the 1.25 ns crossing bound, and gives -3,285.193 ps (SS)
+and -3,037.043 ps (FF) for shift setup, so the check against it fails on
+shift setup as well.
+
+``scripts/read_views_liberty.tcl`` instantiates the macro by its timing model
+in a wrapper with the same ports, reads the functional SDC of the corner and
+compares the worst setup and hold slack of each port group with the netlist's
+of the same constraints within 5 ps. Constraints that name cells inside the
+block find nothing in the wrapper and are left out (the disabled reset
+arcs, the bank derates and the reset bounds to the asynchronous pins). The
+global derates apply to the model's delay arcs. The results for run 07 are
+listed below, in ps, as the difference of the model's slack from the
+netlist's (positive is optimistic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``axi_inputs``
+     - 34.8
+     - 26.3
+     - 22.6
+     - 11.9
+   * - ``axi_outputs``
+     - 10.7
+     - 8.5
+     - 2.4
+     - 6.9
+   * - ``irq``
+     - 10.6
+     - 133.8
+     - 2.3
+     - 84.8
+   * - ``core_controls``
+     - 75.7
+     - 24.5
+     - 22.0
+     - 11.2
+   * - ``scan_out[*]``
+     - 8.0
+     - 8.2
+     - 1.0
+     - 7.0
+   * - ``ring_inputs``
+     - 21.9
+     - 9.0
+     - 12.9
+     - 4.0
+   * - ``ring_outputs``
+     - 6.2
+     - 7.0
+     - 2.1
+     - 3.6
+   * - ``ring_controls``
+     - 292.5
+     - 10.8
+     - 182.7
+     - 5.5
+
+The models are optimistic at every port group. The check fails at SS on all
+16 figures and at FF on 10 of them. The differences fit arcs that leave out
+the on-chip variation of the paths inside the block, which the block's own
+timing applies. In the wrapper the global derates reach the model's delay
+arcs but not its setup and hold arcs. Without them the ``axi_outputs`` setup
+at SS differed by 42.3 ps, while the input groups changed by about 1 ps. The
+bound of 1,250 ps on ``test_mode`` into the core
+domain ignores the clock latency in the block, while the model's setup arc
+credits it, which gives the largest difference (``ring_controls``). Without
+the reset bounds, ``rst_n`` is timed in the wrapper by the model's recovery
+arc against the clock period (``core_controls``). The difference at ``irq``
+hold has not been analysed. Until the models carry the variation, port
+timing at the SoC level must be taken from the netlist and SPEF, or the
+models' slack reduced by the differences above.
 
 2. Pins by edge
 ===============
@@ -559,9 +787,8 @@ listed below.
 Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
 load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
 against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
-against ``clk`` for all others. The mean clock arrival itself, and with it the
-insertion delay from the clock pins, is reported by the finish stage. The
-frozen outline has not been finished, so the insertion delay is open.
+against ``clk`` for all others. The registers and clock arrivals to which
+the budgets refer on the routed layout of run 07 are given in section 1.2.
 
 5.3 Resets
 ----------
@@ -747,6 +974,12 @@ and built its clock tree, and from the files listed below.
      - ``build/views/hillstar_mxu.lef`` of run 07, read by
        ``scripts/check_layout.py``
      - From the routed layout.
+   * - Views, corners, clock arrivals of the stand-alone constraints,
+       read-back slack
+     - Run 07, ``make views`` and ``make views-check`` (section 1.2 and
+       1.3)
+     - From the routed layout. The Liberty check and the shift hold at SS
+       miss.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
      - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand

@@ -1,0 +1,117 @@
+# -----------------------------------------------------------------------------
+# views.mk  Hand-off views and their read-back checks
+# -----------------------------------------------------------------------------
+
+FLOW_DIR      ?= flow
+FLOW_BUILD    ?= build/flow
+BACKEND_BUILD ?= build/backend
+VIEWS_BUILD   ?= build/views
+SIGNOFF_OUT   ?= build/signoff/full
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD      ?= openroad
+STA           ?= sta
+PYTHON        ?= python3
+THREADS       ?= 8
+DESIGN_TOP    ?= hillstar_mxu
+
+export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+VIEW_MODES     ?= func shift
+VIEW_CORNERS   ?= slow fast
+VIEW_SCRIPTS    = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
+                  $(FLOW_DIR)/constraints/func.sdc
+
+# Sign-off run whose slack the netlist check reproduces
+VIEWS_SIGNOFF  ?= $(SIGNOFF_OUT)/report.json
+VIEWS_CHECK    ?= $(VIEWS_BUILD)/check
+
+# Tolerances of the read-back checks, in ps
+NETLIST_TOLERANCE_PS ?= 2
+LIBERTY_TOLERANCE_PS ?= 5
+
+# Each session keeps its own log and appends its wall time to view_times.txt.
+VIEW_LOGS = $(BACKEND_BUILD)/logs
+define run_view
+	mkdir -p $(VIEW_LOGS) $(VIEWS_BUILD)
+	$(4) STAGE_INPUT=$(1) /usr/bin/time -f "$(2) %e s" -a -o $(VIEW_LOGS)/view_times.txt \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/scripts/$(3) \
+	  > $(VIEW_LOGS)/$(2).log 2>&1 || { tail -n 40 $(VIEW_LOGS)/$(2).log; false; }
+endef
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+.PHONY: views views-check views-check-netlist views-check-liberty FORCE
+
+# One corner a session: with both loaded, the fast model gets the slow
+# clock-to-output.
+VIEW_FILES = $(VIEWS_BUILD)/$(DESIGN_TOP).gds $(VIEWS_BUILD)/$(DESIGN_TOP).lef \
+             $(VIEWS_BUILD)/$(DESIGN_TOP)_slow.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_fast.lib \
+             $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef
+VIEW_SDC   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(mode)_$(corner).sdc))
+
+views: $(VIEW_FILES) $(VIEW_SDC)
+
+$(VIEWS_BUILD)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(VIEWS_BUILD)
+	cp $< $@
+
+$(VIEWS_BUILD)/$(DESIGN_TOP)_slow.lib $(VIEWS_BUILD)/$(DESIGN_TOP).lef $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef &: \
+    $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(VIEW_SCRIPTS)
+	$(call run_view,$<,views_slow,views.tcl,VIEW_CORNER=slow VIEW_EXTRAS=1)
+
+$(VIEWS_BUILD)/$(DESIGN_TOP)_fast.lib: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(VIEW_SCRIPTS)
+	$(call run_view,$<,views_fast,views.tcl,VIEW_CORNER=fast VIEW_EXTRAS=0)
+
+# Stand-alone constraints of each mode and corner, with the mean clock arrival
+# measured on the released layout. The port slack under the reference pins
+# goes to the back-end folder as the reference of the netlist check.
+$(VIEWS_BUILD)/%.sdc: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN_TOP).spef \
+    $(FLOW_DIR)/scripts/views_sdc.tcl scripts/view_ports.tcl $(VIEW_SCRIPTS) $(FLOW_DIR)/constraints/shift.sdc
+	$(call run_view,$<,views_sdc_$*,views_sdc.tcl,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+
+# -----------------------------------------------------------------------------
+# Read-back checks
+# -----------------------------------------------------------------------------
+views-check: views-check-netlist views-check-liberty
+
+# Sign-off figures of each mode and corner, in ps, rewritten only when they
+# change, so that another VIEWS_SIGNOFF takes effect
+FORCE:
+$(VIEWS_CHECK)/signoff_slack.txt: $(VIEWS_SIGNOFF) FORCE
+	mkdir -p $(VIEWS_CHECK)
+	$(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  rows = [" ".join([mode, corner] + ["%.3f" % (figures["%s_slack_%s_%s_ns" % (kind, mode, corner)] * 1e3) \
+	    for kind in ("setup", "hold")]) for mode in sys.argv[2].split() for corner in ("SS", "FF")]; \
+	  print("\n".join(rows))' $< "$(VIEW_MODES)" > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+NETLIST_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/netlist_$(mode)_$(corner).txt))
+LIBERTY_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/liberty_$(corner).txt)
+
+views-check-netlist: $(NETLIST_CHECKS)
+views-check-liberty: $(LIBERTY_CHECKS)
+
+$(VIEWS_CHECK)/netlist_%.txt: $(VIEWS_BUILD)/%.sdc $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef \
+    $(VIEWS_CHECK)/signoff_slack.txt scripts/read_views_netlist.tcl scripts/view_ports.tcl
+	mkdir -p $(VIEWS_CHECK)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS_BUILD) \
+	  EXPECTED=$(VIEWS_CHECK)/signoff_slack.txt REFERENCE=$(BACKEND_BUILD)/views/$*.ports \
+	  PORTS=$(VIEWS_CHECK)/netlist_$*.ports TOLERANCE_PS=$(NETLIST_TOLERANCE_PS) RESULT=$@.part \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/read_views_netlist.tcl \
+	  > $(VIEWS_CHECK)/netlist_$*.log 2>&1 || { tail -n 40 $(VIEWS_CHECK)/netlist_$*.log; false; }
+	mv $@.part $@
+	cat $@
+
+# The wrapper is held to the functional mode, the only one the models cover.
+$(VIEWS_CHECK)/liberty_%.txt: $(VIEWS_BUILD)/$(DESIGN_TOP)_%.lib $(VIEWS_BUILD)/func_%.sdc \
+    $(VIEWS_CHECK)/netlist_func_%.txt scripts/read_views_liberty.tcl scripts/view_ports.tcl
+	VIEW_CORNER=$* VIEWS=$(VIEWS_BUILD) EXPECTED=$(VIEWS_CHECK)/netlist_func_$*.ports \
+	  TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) RESULT=$@.part WORK=$(VIEWS_CHECK) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/read_views_liberty.tcl \
+	  > $(VIEWS_CHECK)/liberty_$*.log 2>&1 || { tail -n 40 $(VIEWS_CHECK)/liberty_$*.log; false; }
+	mv $@.part $@
+	cat $@

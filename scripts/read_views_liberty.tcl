@@ -1,0 +1,112 @@
+# -----------------------------------------------------------------------------
+# read_views_liberty.tcl  Timing model in a wrapper against the block
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] view_ports.tcl]
+
+# Constraints that name cells inside the block find nothing in the wrapper,
+# so a command whose object list comes out empty is left out and listed. An
+# exception with an empty -from, -to or -through would otherwise widen to
+# every path, and a derate to the whole wrapper.
+proc inside_block {command args} {
+  set empty [expr {[llength $args] && [lindex $args end] eq ""}]
+  foreach key {-from -to -through} {
+    set at [lsearch -exact $args $key]
+    if {$at >= 0 && ![llength [lindex $args $at+1]]} { set empty 1 }
+  }
+  if {$empty} {
+    lappend ::skipped [dict get [info frame -1] cmd]
+    return
+  }
+  uplevel 1 [linsert $args 0 ::wrapper_real_$command]
+}
+
+proc main {} {
+  set views     $::env(VIEWS)
+  set corner    $::env(VIEW_CORNER)
+  set tag       [dict get {slow SS fast FF} $corner]
+  set tolerance $::env(TOLERANCE_PS)
+  set top       hillstar_mxu
+  set work      $::env(WORK)
+  set lib_dir   $::env(PLATFORM_DIR)/lib/NLDM
+  set expected  [view_ports::read_table $::env(EXPECTED)]
+
+  # ---------------------------------------------------------------------------
+  # Wrapper with the macro by its model
+  # ---------------------------------------------------------------------------
+  # The port declarations are taken from the hand-off netlist.
+  set in [open $views/$top.v]
+  set declarations {}
+  set names {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([A-Za-z_]\w*);\s*$} $line -> direction range name]} {
+      lappend declarations "  $direction $range$name;"
+      lappend names $name
+    } elseif {[llength $names] && ![regexp {^\s*$} $line]} {
+      break
+    }
+  }
+  close $in
+  if {![llength $names]} { error "$views/$top.v declares no port" }
+
+  file mkdir $work
+  set wrapper $work/wrapper_$corner.v
+  set out [open $wrapper w]
+  puts $out "module ${top}_wrapper ([join $names {, }]);"
+  puts $out [join $declarations \n]
+  puts $out "  $top u_macro ([join [lmap name $names { string cat ".$name" "($name)" }] {, }]);"
+  puts $out "endmodule"
+  close $out
+
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz
+  read_liberty $views/${top}_$corner.lib
+  read_verilog $wrapper
+  link_design ${top}_wrapper
+  if {[[lindex [get_cells u_macro] 0] liberty_cell] eq "NULL"} { error "u_macro has no timing model" }
+
+  # ---------------------------------------------------------------------------
+  # Port budgets of the functional constraints
+  # ---------------------------------------------------------------------------
+  set ::skipped {}
+  set wrapped {set_disable_timing set_timing_derate set_max_delay set_false_path}
+  foreach command $wrapped {
+    rename ::$command ::wrapper_real_$command
+    interp alias {} ::$command {} inside_block $command
+  }
+  set failed [catch {view_ports::source_sdc $views/func_$corner.sdc} message options]
+  foreach command $wrapped {
+    interp alias {} ::$command {}
+    rename ::wrapper_real_$command ::$command
+  }
+  if {$failed} { return -options $options $message }
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+
+  # ---------------------------------------------------------------------------
+  # Port slack against the block
+  # ---------------------------------------------------------------------------
+  set rows [view_ports::slacks]
+  lassign [view_ports::compare $rows $expected $tolerance] misses table
+  set lines [list "func at $tag, tolerance $tolerance ps" "left out of the wrapper:"]
+  foreach entry $::skipped { lappend lines "  $entry" }
+  lappend lines "" "port groups against the block:" {*}$table
+  lappend lines "" [expr {$misses ? "FAIL: $misses figures differ by more than $tolerance ps" : "PASS"}]
+  foreach line $lines { puts $line }
+  foreach row $rows {
+    lassign $row label direction
+    if {[lindex $row 2] ne "none"} {
+      report_checks [expr {$direction eq "in" ? "-from" : "-to"}] [lindex [dict get $view_ports::groups $label] 1] \
+        -path_delay max -format full_clock_expanded -digits 3
+    }
+  }
+
+  set out [open $::env(RESULT) w]
+  puts $out [join $lines \n]
+  close $out
+  return $misses
+}
+
+if {[catch main misses]} {
+  puts "Error: $::errorInfo"
+  exit 2
+}
+exit [expr {$misses ? 1 : 0}]

@@ -68,7 +68,8 @@ Rumur (Debian package `rumur`), which it installs when it is missing.
 | `make model` | Murphi models of the dispatcher (outside CI, about five minutes) |
 | `make synth floorplan place` | front end of the flow |
 | `make cts route finish` | back end of the flow to GDS |
-| `make views` | hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of each mode and corner |
+| `make views-check` | reads the views back and compares their slack with sign-off's and the block's (`doc/integration.rst`, section 1.3) |
 | `make checks` | the project's own layout, scan shift and four-state checks |
 | `make signoff` | the whole flow from a clean checkout and the full sign-off |
 
