@@ -662,28 +662,46 @@ specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
 ``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
 
 Sign-off runs mutants on the RTL with this testbench. Four mutants survive
-(sign-off 1.6d, RTL of commit 3daa481) and are listed below with the
-reason, where it is known, that no run of the testbench sees them.
+(sign-off 1.6d, RTL of commit 3daa481). Each was reproduced as an edit of an
+RTL copy and run against the unit benches (``make unit``), and the three that
+are argued equivalent were also given to an equivalence proof
+(``make equivalence``). The proof builds a miter of the RTL and the mutant,
+models every clock gate and latch, starts every register at zero, holds
+``test_enable`` low and runs abc pdr. It reports a mutant as equivalent only
+when the proof is complete, and each of its flows was seen to find a planted
+difference. The results are given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Mutant
-     - Why it survives
+     - Result
    * - ``mxu_divider`` ``b_waiting`` reset value inverted
-     - The flag is set again by every issue before it is read, so its
-       value after reset never reaches an output.
+     - Not proven. The flag is read only in the fetch state, and both ways
+       into that state set it, so its value after reset should never reach
+       an output. The proof of the whole divider was stopped undecided after
+       20 minutes, so this stays an argument.
    * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
-     - The term only enables a clock gate of the low half more often. The
-       captured data are the same, so the change costs power only.
+     - Proven for the bus contract. ``valid`` is the same in every cycle, and
+       while it is high ``data`` is the same in slots 0 to 3, and in all 16
+       slots for window and transposed accesses. Outside ``valid`` the
+       mutant differs. A core reset that cuts off an access leaves its slots
+       in the capture registers, and the mutant then loads them onto
+       ``data``. The mutant is equivalent at the block outputs only if no
+       unit uses ``rd_data`` outside ``rd_valid``, which has not been proven.
    * - ``mxu_lane_ctrl`` ``sources_released`` stuck at 1
-     - The early source release is then never sent, and the sources are
-       freed at completion instead. A later writer of a source waits longer
-       but sees the same data. A testbench run that times such a writer
-       against the product's completion would kill it, and none does yet.
+     - Killed by the lane unit bench. Every one of its 12 runs fails because
+       an instruction ends with no ``release_src`` pulse. The top-level
+       testbench still misses it, because the writer of a product source
+       only waits longer and reads the same data. No top-level run yet times
+       such a writer against the product's completion.
    * - ``mxu_lane_ctrl`` ``step_k[0]`` inverted
-     - Not established. The counter only decides the last step of a tile
-       (``k_next_last``), and the products still match the model
-       bit-exactly in every run. This survivor stands as an open weakness
-       of the testbench.
+     - Not proven, argued equivalent. The inverted bit also feeds the hold
+       path of ``step_k``, so the stored bit flips in every cycle that does
+       not load the counter. A step has ``PHASES`` - 1 such cycles, which is
+       odd for 2 and for 4 lanes, so the value read at the end of every step
+       is the right one. All 12 lane unit runs pass with the mutant, with the
+       same cycle count for every instruction as the RTL. The proof of the
+       sequencer with its FMA lanes cut out did not finish within 30
+       minutes.

@@ -2,9 +2,9 @@
 # unit.mk  Unit benches of the RTL blocks
 # ----------------------------------------------------------------------------
 
-.PHONY: unit unit-fma unit-divider unit-cache unit-dma unit-ring unit-control
+.PHONY: unit unit-fma unit-divider unit-cache unit-dma unit-ring unit-control unit-equivalence equivalence
 
-unit: unit-fma unit-divider unit-cache unit-dma unit-ring unit-control
+unit: unit-fma unit-divider unit-cache unit-dma unit-ring unit-control unit-equivalence
 
 unit-fma:
 	$(MAKE) -C tests/unit/fma test negative
@@ -23,3 +23,11 @@ unit-ring:
 
 unit-control:
 	tests/unit/control/run.sh
+
+unit-equivalence:
+	python3 tests/unit/equivalence/prove_mutants.py --only adapter --parallel 2
+
+# Every mutant proof. The divider and lane proofs can run for an hour each,
+# so they stay out of the unit target.
+equivalence:
+	python3 tests/unit/equivalence/prove_mutants.py --parallel 3
