@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# backend.mk  Clock tree, routing, finishing, views and layout checks
+# backend.mk  Clock tree, routing, finishing and layout checks
 # -----------------------------------------------------------------------------
 
 FLOW_DIR      ?= flow
@@ -23,21 +23,33 @@ CTS_BUFFER           ?= BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     ?= 24
 CTS_CLUSTER_DIAMETER ?= 60
 
+# Global-route estimates still read 30 ps (mean) to 65 ps (worst) better
+# than extraction on the worst paths after calibration (run 08).
 SETUP_MARGIN_PS      ?= 10
+GRT_SETUP_MARGIN_PS  ?= 40
 HOLD_MARGIN_PS       ?= 5
+SLEW_MARGIN_PERCENT  ?= 25
+CAP_MARGIN_PERCENT   ?= 20
 HOLD_BUFFER_PERCENT  ?= 25
 
 GRT_ADJUSTMENT       ?= 0.15
+GRT_UPPER_ADJUSTMENT ?= 0.05
+GRT_OVERFLOW_PASSES  ?= 20
+ROUTE_WITH_OVERFLOW  ?= 0
 
-# A routed database from eco is finished by giving ROUTED_ODB=.../5_3_eco.odb
-ROUTED_ODB           ?= $(FLOW_BUILD)/5_route.odb
+# The default chain finishes the database repaired on its routed parasitics.
+ROUTED_ODB           ?= $(FLOW_BUILD)/5_3_eco.odb
 ECO_SPEF_DIR         ?=
+ECO_NEIGHBOUR_UM     ?= 0.3
 
 export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
 export FUNC_SDC BANK_CLOCK_PIN CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT GRT_ADJUSTMENT ECO_SPEF_DIR
+export SETUP_MARGIN_PS GRT_SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT CAP_MARGIN_PERCENT
+export HOLD_BUFFER_PERCENT GRT_ADJUSTMENT GRT_UPPER_ADJUSTMENT GRT_OVERFLOW_PASSES ROUTE_WITH_OVERFLOW
+export ECO_SPEF_DIR ECO_NEIGHBOUR_UM
 
 BACKEND_SCRIPTS = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
+                  $(FLOW_DIR)/scripts/wire_rc.tcl \
                   $(FUNC_SDC)
 
 # Each stage appends its wall time to stage_times.txt and keeps its own log.
@@ -53,7 +65,7 @@ endef
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: cts route finish views checks eco signoff-run layout-image
+.PHONY: cts route finish checks eco signoff-run layout-image
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -81,37 +93,21 @@ layout-image: $(FLOW_BUILD)/final.gds
 	  -r $(FLOW_DIR)/scripts/layout_image.py
 
 # -----------------------------------------------------------------------------
-# Views
-# -----------------------------------------------------------------------------
-# One corner a session: with both loaded, the fast model gets the slow
-# clock-to-output.
-VIEW_FILES = $(VIEWS_BUILD)/$(DESIGN_TOP)_slow.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_fast.lib \
-             $(VIEWS_BUILD)/$(DESIGN_TOP).lef $(VIEWS_BUILD)/$(DESIGN_TOP).v \
-             $(VIEWS_BUILD)/$(DESIGN_TOP).spef
-
-views: $(VIEW_FILES) $(VIEWS_BUILD)/func.sdc $(VIEWS_BUILD)/shift.sdc
-
-$(VIEWS_BUILD)/$(DESIGN_TOP)_slow.lib $(VIEWS_BUILD)/$(DESIGN_TOP).lef $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef &: \
-    $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(BACKEND_SCRIPTS)
-	$(call run_stage,$<,views_slow,views.tcl,VIEW_CORNER=slow VIEW_EXTRAS=1)
-
-$(VIEWS_BUILD)/$(DESIGN_TOP)_fast.lib: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(BACKEND_SCRIPTS)
-	$(call run_stage,$<,views_fast,views.tcl,VIEW_CORNER=fast VIEW_EXTRAS=0)
-
-$(VIEWS_BUILD)/%.sdc: $(FLOW_DIR)/constraints/%.sdc
-	mkdir -p $(VIEWS_BUILD)
-	cp $< $@
-
-# -----------------------------------------------------------------------------
 # Layout and netlist checks
 # -----------------------------------------------------------------------------
+# Every check runs, and the target fails at the end if any of them failed.
 checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).lef
+	@failed=""; \
 	$(OPENROAD) -python -exit -no_init scripts/check_layout.py \
 	  --odb $(FLOW_BUILD)/final.odb --timing $(BACKEND_BUILD)/reports/6_final_clocks.rpt \
-	  --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --settings $(FLOW_DIR)/settings
+	  --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --settings $(FLOW_DIR)/settings || failed="$$failed layout"; \
+	$(OPENROAD) -python -exit -no_init scripts/check_scan_stitch.py \
+	  --before $(FLOW_BUILD)/global_place.odb --after $(FLOW_BUILD)/stitch.odb || failed="$$failed stitch"; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VIEWS_BUILD)/$(DESIGN_TOP).v \
-	  --top $(DESIGN_TOP) --work $(BACKEND_BUILD)/scan_sim
-	scripts/four_state_sim.sh $(VIEWS_BUILD)/$(DESIGN_TOP).v $(BACKEND_BUILD)/four_state
+	  --top $(DESIGN_TOP) --work $(BACKEND_BUILD)/scan_sim || failed="$$failed scan_shift"; \
+	scripts/four_state_sim.sh $(VIEWS_BUILD)/$(DESIGN_TOP).v $(BACKEND_BUILD)/four_state || failed="$$failed four_state"; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed: layout stitch scan_shift four_state"
 
 # -----------------------------------------------------------------------------
 # Sign-off

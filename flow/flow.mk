@@ -51,16 +51,20 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/scripts/scan_rep
 $(FLOW_BUILD)/guided.odb: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/scripts/place_guides.py
 	$(STAGE_TIME) $(OPENROAD) -python -exit -log $(FLOW_BUILD)/place_guides.log $(FLOW_DIR)/scripts/place_guides.py
 
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/guided.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/open_stage.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/guided.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/open_stage.tcl \
+    $(FLOW_DIR)/scripts/wire_rc.tcl $(FLOW_SDC)
 	$(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/global_place.log $(FLOW_DIR)/scripts/global_place.tcl
 
 $(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_DIR)/scripts/scan_stitch.py
 	$(STAGE_TIME) $(OPENROAD) -python -exit -log $(FLOW_BUILD)/scan_stitch.log $(FLOW_DIR)/scripts/scan_stitch.py
 
-$(FLOW_BUILD)/trees.odb: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/scripts/fanout_trees.py
+$(FLOW_BUILD)/trees.odb: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/scripts/fanout_trees.py $(FLOW_DIR)/scripts/placement_groups.py
 	$(STAGE_TIME) $(OPENROAD) -python -exit -log $(FLOW_BUILD)/fanout_trees.log $(FLOW_DIR)/scripts/fanout_trees.py
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/trees.odb $(FLOW_DIR)/scripts/detail_place.tcl
+$(FLOW_BUILD)/gates.odb: $(FLOW_BUILD)/trees.odb $(FLOW_DIR)/scripts/clock_gates.py $(FLOW_DIR)/scripts/placement_groups.py
+	$(STAGE_TIME) $(OPENROAD) -python -exit -log $(FLOW_BUILD)/clock_gates.log $(FLOW_DIR)/scripts/clock_gates.py
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/gates.odb $(FLOW_DIR)/scripts/detail_place.tcl $(FLOW_DIR)/scripts/open_stage.tcl
 	$(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/detail_place.log $(FLOW_DIR)/scripts/detail_place.tcl
 	$(KLAYOUT_PY) $(FLOW_DIR)/scripts/snapshot.py $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
 
@@ -75,7 +79,7 @@ flow-check: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --placed $(FLOW_BUILD)/place.odb --start $(FLOW_BUILD)/scan.odb --settings $(FLOW_DIR)/settings
 
-FLOW_PRODUCTS = synth.v floorplan.odb scan.odb guided.odb global_place.odb stitch.odb trees.odb \
+FLOW_PRODUCTS = synth.v floorplan.odb scan.odb guided.odb global_place.odb stitch.odb trees.odb gates.odb \
                 place.odb place.def place.png synth_parameters.txt
 flow-clean:
 	rm -f $(addprefix $(FLOW_BUILD)/,$(FLOW_PRODUCTS))

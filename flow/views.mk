@@ -22,6 +22,7 @@ export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
 VIEW_MODES     ?= func shift
 VIEW_CORNERS   ?= slow fast
 VIEW_SCRIPTS    = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
+                  $(FLOW_DIR)/scripts/wire_rc.tcl \
                   $(FLOW_DIR)/constraints/func.sdc
 
 # Sign-off run whose slack the netlist check reproduces

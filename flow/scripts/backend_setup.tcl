@@ -56,15 +56,7 @@ dict for {corner tag} $corner_tags {
 # -----------------------------------------------------------------------------
 # Parasitic estimates
 # -----------------------------------------------------------------------------
-source $platform/setRC.tcl
-
-# The platform's clock wire estimate is 51 ohm/um. The tree is routed on M4
-# to M7, so estimates take M5 (19 ohm/um) instead.
-set_wire_rc -clock -layer M5
-
-# M8 and M9 carry power only, at the extraction rules' resistance.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+source $flow_dir/scripts/wire_rc.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -114,7 +106,7 @@ proc read_constraints {} {
 # while timing repair still sees the functional mode.
 proc repair_electrical {} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(CAP_MARGIN_PERCENT)
   set_case_analysis 0 [get_ports test_mode]
 }
 

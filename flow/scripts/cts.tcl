@@ -29,8 +29,12 @@ puts "Bank clock pins taken off the tree: [llength $bank_clocks]"
 # -----------------------------------------------------------------------------
 repair_clock_inverters
 
+# Gates were split to one leaf group each before placement, so every gated
+# branch has one gate level. Level balancing gives the free branches a
+# matching level.
 set tree_buffer $::env(CTS_BUFFER)
 clock_tree_synthesis \
+  -balance_levels \
   -root_buf $tree_buffer \
   -buf_list [list $tree_buffer] \
   -sink_clustering_enable \
@@ -99,6 +103,8 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_stage 4_cts_tree
+set clock_report_file $reports/4_cts_tree_clocks.rpt
+source $flow_dir/scripts/clock_report.tcl
 
 # -----------------------------------------------------------------------------
 # Repair

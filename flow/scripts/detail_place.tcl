@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # detail_place.tcl  Port buffers, electrical repair and legal placement
 # -----------------------------------------------------------------------------
-set stage_input trees.odb
+set stage_input gates.odb
 source $::env(FLOW_DIR)/scripts/open_stage.tcl
 set build $::env(FLOW_BUILD)
 
@@ -39,7 +39,7 @@ buffer_ports -inputs -outputs
 # test_mode is held at 0 by case analysis, which repair_design skips. The
 # case is lifted for electrical repair only.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(CAP_MARGIN_PERCENT)
 set_case_analysis 0 [get_ports test_mode]
 
 # Legal placement

@@ -5,6 +5,17 @@ source $::env(FLOW_DIR)/scripts/backend_setup.tcl
 tree_built
 if {![grt::have_routes]} { error "[ord::get_db_block] has no global routes" }
 
+# Detailed routing starts only from a global route without overflow. The
+# last incremental global route lists every overflowing tile.
+set congestion $reports/5_1_grt_congestion_timing.rpt
+if {![file exists $congestion]} { error "no global-route congestion report $congestion" }
+set channel [open $congestion]
+set overflow [regexp -all {violation type} [read $channel]]
+close $channel
+if {$overflow && !$::env(ROUTE_WITH_OVERFLOW)} {
+  error "global route has $overflow overflowing tiles ($congestion)"
+}
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------

@@ -52,18 +52,56 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Wires of every net on a new, resized or moved cell are rebuilt.
-set touched [dict create]
+# Wires of every net on a new, resized or moved cell are rebuilt, and so are
+# those of the cells beside them. The router keeps an untouched pin's old
+# access, which a new neighbour can block: detailed routing then stops with
+# DRT-1231 on that pin.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+}
+
+set bin_size [ord::microns_to_dbu 2.0]
+set halo     [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_UM)]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+      dict lappend bins "$x,$y" $inst
+    }
+  }
+}
+
+set rebuilt [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
+    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
+      if {![dict exists $bins "$x,$y"]} continue
+      foreach other [dict get $bins "$x,$y"] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        dict set rebuilt [$other getName] $other
+      }
+    }
+  }
+}
+
+set touched [dict create]
+dict for {name inst} $rebuilt {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-puts "ECO nets rerouted: [dict size $touched]"
+puts "ECO cells changed: [llength $changed], cells with rebuilt wires: [dict size $rebuilt], nets: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

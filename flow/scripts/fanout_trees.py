@@ -1,7 +1,6 @@
 # -----------------------------------------------------------------------------
 # fanout_trees.py  Buffer trees for wide data nets
 # -----------------------------------------------------------------------------
-import math
 import os
 import re
 import sys
@@ -11,6 +10,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flow_settings
+from placement_groups import centre, position, slices
 
 build = os.environ["FLOW_BUILD"]
 settings = flow_settings.read()
@@ -25,25 +25,6 @@ db = block.getDb()
 
 # Leaf buffers drive flip-flop pins, upper levels drive long wires
 LEVEL_CELLS = ["BUFx4f_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L", "BUFx16f_ASAP7_75t_L"]
-
-
-def position(iterm):
-    box = iterm.getInst().getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-
-def slices(items):
-    """Groups of at most group_size, cut in columns and then rows."""
-    count = math.ceil(len(items) / group_size)
-    columns = max(1, round(math.sqrt(count)))
-    per_column = math.ceil(len(items) / columns)
-    ordered = sorted(items, key=lambda item: item[1][0])
-    groups = []
-    for start in range(0, len(ordered), per_column):
-        column = sorted(ordered[start:start + per_column], key=lambda item: item[1][1])
-        for first in range(0, len(column), group_size):
-            groups.append(column[first:first + group_size])
-    return groups
 
 
 def is_clock(net):
@@ -73,12 +54,11 @@ for net, loads in wide:
     while len(items) > group_size:
         master = db.findMaster(LEVEL_CELLS[min(level, len(LEVEL_CELLS) - 1)])
         next_items = []
-        for index, group in enumerate(slices(items)):
+        for index, group in enumerate(slices(items, group_size)):
             name = f"{base}_tree_{level}_{index}"
             buffer = odb.dbInst_create(block, master, name)
             buffer.setSourceType("TIMING")
-            x = sum(point[0] for _, point in group) // len(group)
-            y = sum(point[1] for _, point in group) // len(group)
+            x, y = centre(group)
             buffer.setLocation(x, y)
             buffer.setPlacementStatus("PLACED")
             branch = odb.dbNet_create(block, f"{name}_net")

@@ -8,11 +8,11 @@ tree_built
 # Global route
 # -----------------------------------------------------------------------------
 # The front end's obstructions on the reserved M7 tracks lower that layer's
-# capacity, so the router never plans through them. The frozen block keeps
-# an overflow over bank 4, where bank read data crosses the bank on M6, at
-# both 25% and 15% adjustment. Its rerouting passes take minutes each and do
-# not clear it, so three are run and the rest is left to the detailed router.
-set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
+# capacity, so the router never plans through them. Above M4 few pins need
+# vias, and M6 is the only horizontal layer over the banks, so the upper
+# layers keep more of their tracks.
+set_global_routing_layer_adjustment M2-M4 $::env(GRT_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-M7 $::env(GRT_UPPER_ADJUSTMENT)
 
 # The tree builder gives its upper nets double spacing. Where the overflow
 # stays, the router drops those rules one net at a time and reroutes from
@@ -28,7 +28,7 @@ puts "Clock nets without their spacing rule: $ndr_nets"
 
 pin_access
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose \
-  -allow_congestion -congestion_iterations 3
+  -allow_congestion -congestion_iterations $::env(GRT_OVERFLOW_PASSES)
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
@@ -43,7 +43,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 allow_slvt
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
 hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -55,6 +55,8 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+set clock_report_file $reports/5_1_grt_clocks.rpt
+source $flow_dir/scripts/clock_report.tcl
 
 write_guides $::env(BACKEND_BUILD)/route.guide
 write_db $build/5_1_grt.odb

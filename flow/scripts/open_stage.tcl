@@ -36,7 +36,7 @@ foreach command $queries {
 }
 
 # Wire parasitics, cells kept out of repair, routing layers
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
