@@ -92,6 +92,11 @@ layout-image: $(FLOW_BUILD)/final.gds
 	  -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -r $(FLOW_DIR)/scripts/layout_image.py
 
+# The existing final.def is read as it stands, so the picture never starts the back end again.
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/final.def
+	$(KLAYOUT_PY) $(FLOW_DIR)/scripts/snapshot.py $< $(FLOW_BUILD)/final_units.png
+
 # -----------------------------------------------------------------------------
 # Layout and netlist checks
 # -----------------------------------------------------------------------------

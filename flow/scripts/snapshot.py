@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # snapshot.py  Placement picture coloured by unit
 # -----------------------------------------------------------------------------
-# Runs under a Python with the klayout module, as snapshot.py DEF PNG
+# Runs under a Python with the klayout module, as snapshot.py DEF PNG [WIDTH]
 import glob
 import os
 import re
@@ -14,30 +14,32 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hierarchy import Hierarchy
 
 def_path, png_path = sys.argv[1], sys.argv[2]
+image_width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
 build = os.path.dirname(def_path)
 hierarchy = Hierarchy(os.path.join(build, "synth_hierarchy.txt"))
 
-UNITS = [
-    ("mxu_fma_lane",      "#d62728"),
-    ("mxu_lane_ctrl",     "#ff9896"),
-    ("mxu_read_adapter",  "#1f77b4"),
-    ("mxu_write_scatter", "#17becf"),
-    ("mxu_arbiter",       "#9467bd"),
-    ("mxu_xlate",         "#9467bd"),
-    ("mxu_cache",         "#aec7e8"),
-    ("mxu_divider",       "#2ca02c"),
-    ("mxu_copy",          "#bcbd22"),
-    ("mxu_dma",           "#8c564b"),
-    ("mxu_dma_load",      "#8c564b"),
-    ("mxu_dma_store",     "#c49c94"),
-    ("mxu_queue",         "#e377c2"),
-    ("mxu_dispatch",      "#f7b6d2"),
-    ("mxu_ring_node",     "#000000"),
-    ("mxu_core_regs",     "#7f7f7f"),
-]
-OTHER = "#c7c7c7"
-BANK = "#444444"
-PIN = "#ff7f0e"
+UNITS = {
+    "mxu_fma_lane":      ("#d62728", "FMA lanes"),
+    "mxu_lane_ctrl":     ("#ff9896", "lane control"),
+    "mxu_read_adapter":  ("#1f77b4", "read adapters"),
+    "mxu_write_scatter": ("#17becf", "write scatter"),
+    "mxu_arbiter":       ("#9467bd", "arbiter"),
+    "mxu_xlate":         ("#9467bd", "arbiter"),
+    "mxu_cache":         ("#aec7e8", "bank logic"),
+    "mxu_bank":          ("#aec7e8", "bank logic"),
+    "mxu_divider":       ("#2ca02c", "divider"),
+    "mxu_copy":          ("#bcbd22", "copy engine"),
+    "mxu_dma_load":      ("#8c564b", "DMA load"),
+    "mxu_dma_store":     ("#e6b000", "DMA store"),
+    "mxu_queue":         ("#e377c2", "queue"),
+    "mxu_dispatch":      ("#f7b6d2", "dispatcher"),
+    "mxu_ring_node":     ("#000000", "register ring"),
+    "mxu_core_regs":     ("#5254a3", "core registers"),
+}
+OTHER = ("#c7c7c7", "other")
+BANK = ("#444444", "SRAM banks")
+PIN = ("#ff7f0e", "pins")
+TEXT = "#000000"
 
 # Cell sizes from the platform's LEF files
 sizes = {}
@@ -70,6 +72,7 @@ def layer_for(colour):
 
 
 top.shapes(layer_for("#ffffff")).insert(kdb.Box(*die))
+used = set()
 for entry in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(.*?);", components, re.S):
     name, master, rest = entry.groups()
     place = re.search(r"(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
@@ -78,18 +81,51 @@ for entry in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(.*?);", components, re.S):
     x, y = int(place.group(1)), int(place.group(2))
     width, height = (round(size * units_per_um) for size in sizes[master])
     if master.startswith("fakeram"):
-        colour = BANK
+        style = BANK
     else:
+        # Innermost listed module
         enclosing = hierarchy.modules_of(name.replace("\\", ""))
-        colour = next((colour for unit, colour in UNITS for module in reversed(enclosing) if module == unit), OTHER)
-    top.shapes(layer_for(colour)).insert(kdb.Box(x, y, x + width, y + height))
+        style = next((UNITS[module] for module in reversed(enclosing) if module in UNITS), OTHER)
+    used.add(style)
+    top.shapes(layer_for(style[0])).insert(kdb.Box(x, y, x + width, y + height))
 
-for entry in re.finditer(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\).*?PLACED\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                         pins, re.S):
-    x1, y1, x2, y2, x, y = (int(value) for value in entry.groups())
+# Supply pins are skipped because their ports are the M9 stripes across the die.
+for entry in re.finditer(r"-\s+(\S+)\s+(.*?);", pins, re.S):
+    body = entry.group(2)
+    shape = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\).*?(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                      body, re.S)
+    if "+ SPECIAL" in body or not shape:
+        continue
+    x1, y1, x2, y2, x, y = (int(value) for value in shape.groups())
     grow = units_per_um // 2
-    top.shapes(layer_for(PIN)).insert(kdb.Box(x + x1 - grow, y + y1 - grow, x + x2 + grow, y + y2 + grow))
+    used.add(PIN)
+    top.shapes(layer_for(PIN[0])).insert(kdb.Box(x + x1 - grow, y + y1 - grow, x + x2 + grow, y + y2 + grow))
 
+# -----------------------------------------------------------------------------
+# Key beside the die
+# -----------------------------------------------------------------------------
+# Letters scale with the die height, so the key keeps its size against the die.
+# The built-in stroke font has capitals only, and the names are drawn in capitals.
+font = kdb.TextGenerator.default_generator()
+letter = (die[3] - die[1]) // 36
+magnification = letter / font.text("M", layout.dbu).bbox().height()
+pitch = letter * 2
+swatch = letter * 3 // 2
+outline = letter // 10
+left = die[2] + letter * 3
+
+entries = list(dict.fromkeys(style for style in [*UNITS.values(), OTHER, BANK, PIN] if style in used))
+for row, (colour, label) in enumerate(entries):
+    top_edge = die[3] - row * pitch
+    box = kdb.Box(left, top_edge - swatch, left + swatch, top_edge)
+    top.shapes(layer_for("#ffffff")).insert(box.enlarged(outline, outline))
+    top.shapes(layer_for(colour)).insert(box)
+    glyphs = font.text(label, layout.dbu, magnification)
+    top.shapes(layer_for(TEXT)).insert(glyphs.moved(left + swatch + letter, top_edge - (swatch + letter) // 2))
+
+# -----------------------------------------------------------------------------
+# Image
+# -----------------------------------------------------------------------------
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -102,6 +138,8 @@ for colour, index in layers.items():
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-view.save_image(png_path, 1400, 1200)
+
+extent = top.dbbox().enlarged(letter * layout.dbu, letter * layout.dbu)
+image_height = round(image_width * extent.height() / extent.width())
+view.save_image_with_options(png_path, image_width, image_height, oversampling=2, target=extent)
 print(f"wrote {png_path}")
