@@ -540,13 +540,72 @@ timing repair may use SLVT for at most 32% of cells.
 10. Budgets
 ===========
 
+10.1 Timing
+-----------
+
 The timing budget at the slow corner (SS, 0.63 V, 100 C) is the period less
 35 ps of setup uncertainty and a 5% derate, about 1.15 ns of path. The SRAM
 read stage has about 0.85 ns left after the macro's derated clock-to-output,
 which has to cover the wire and buffers from a bank to the capture registers
-in its adapter's region. The banks'
-inputs need about 50 ps of hold at every corner, so their clock pins hang on
-the register tree, and room is left beside the pin edges for hold buffers.
+in its adapter's region. The banks' inputs need about 50 ps of hold at every
+corner, so their clock pins hang on the register tree, and room is left
+beside the pin edges for hold buffers.
+
+Placement and global-route estimates read better than extraction by 30 ps on
+average and up to 65 ps on the worst paths after their wire capacitance was
+fitted to extraction (run 08). Repair at global routing therefore works to a
+setup margin of 40 ps, and repair on the routed database to the extracted
+slack.
+
+10.2 Clock tree
+---------------
+
+Skew counts twice, against setup on one path and against hold on another,
+and the 5% derate applies to the part of the tree that two registers do not
+share, so the tree is budgeted as below. Skew is the spread of the late
+arrival of ``clk`` over all register clock pins, the banks aside, as
+``flow/scripts/clock_report.tcl`` reports it after each back-end stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Insertion, at most
+     - Skew, at most
+     - Clock slew, at most
+   * - ``clk``
+     - SS
+     - 400 ps
+     - 62.5 ps (5% of the period)
+     - 
+   * - ``clk``
+     - FF
+     - 250 ps
+     - 62.5 ps
+     - 
+   * - ``clk``, ``ring_clk``
+     - TT
+     - 
+     - 
+     - 60 ps
+   * - ``ring_clk``
+     - SS
+     - 150 ps
+     - 20 ps
+     - 
+
+Every clock gate drives one leaf of the tree. The flow copies a gate that
+has more than 24 flip-flops behind it, one copy for each group of up to 24
+flip-flops, placed at the group's centre, and the tree builder balances the
+levels of gated and free branches. Each bank's clock pin hangs on the
+register leaf whose driver stands nearest the pin, so a bank is clocked with
+the registers around it, later by the wire from that driver to the pin.
+Hold at the banks' inputs is repaired against that arrival.
+
+10.3 Power
+----------
 
 Power is estimated at 40 mW, of which 24 mW are the banks at 3 mW each. The 2%
 IR budget (14 mV at 0.7 V) leaves room for a strap pitch of about 20 um on M8

@@ -5,15 +5,16 @@ source $::env(FLOW_DIR)/scripts/backend_setup.tcl
 tree_built
 if {![grt::have_routes]} { error "[ord::get_db_block] has no global routes" }
 
-# Detailed routing starts only from a global route without overflow. The
-# last incremental global route lists every overflowing tile.
-set congestion $reports/5_1_grt_congestion_timing.rpt
-if {![file exists $congestion]} { error "no global-route congestion report $congestion" }
-set channel [open $congestion]
-set overflow [regexp -all {violation type} [read $channel]]
+# Detailed routing starts only from a global route without overflow, as the
+# global-route stage counted it.
+set overflow_file $reports/5_1_grt_overflow.txt
+if {![file exists $overflow_file]} { error "no overflow count from global routing ($overflow_file)" }
+set channel [open $overflow_file]
+set overflow [string trim [read $channel]]
 close $channel
+if {![string is integer -strict $overflow]} { error "unreadable overflow count in $overflow_file" }
 if {$overflow && !$::env(ROUTE_WITH_OVERFLOW)} {
-  error "global route has $overflow overflowing tiles ($congestion)"
+  error "global route has $overflow overflowing tiles"
 }
 
 # -----------------------------------------------------------------------------

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_global_routing_layer_adjustment M2-M4 $::env(GRT_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-M7 $::env(GRT_UPPER_ADJUSTMENT)
 global_route -start_incremental
 repair_electrical
 allow_slvt

@@ -26,6 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Clock nets without their spacing rule: $ndr_nets"
 
+# The router writes a congestion report only where tiles overflow
+foreach step {{} _design _timing} {
+  file delete -force $reports/5_1_grt_congestion$step.rpt
+}
+
 pin_access
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose \
   -allow_congestion -congestion_iterations $::env(GRT_OVERFLOW_PASSES)
@@ -57,6 +62,19 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt
 set clock_report_file $reports/5_1_grt_clocks.rpt
 source $flow_dir/scripts/clock_report.tcl
+
+# Overflowing tiles of the last incremental route, which detailed routing reads
+set overflow 0
+set congestion $reports/5_1_grt_congestion_timing.rpt
+if {[file exists $congestion]} {
+  set channel [open $congestion]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+set channel [open $reports/5_1_grt_overflow.txt w]
+puts $channel $overflow
+close $channel
+puts "Overflowing tiles after repair: $overflow"
 
 write_guides $::env(BACKEND_BUILD)/route.guide
 write_db $build/5_1_grt.odb
