@@ -10,7 +10,7 @@ THREADS      ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test unit lint cases model signoff signoff-checks clean
+.PHONY: all test test-function test-flow unit lint cases model signoff signoff-checks clean
 
 all: test
 
@@ -30,11 +30,23 @@ include tests/unit/unit.mk
 # ----------------------------------------------------------------------------
 
 # The CI gate: model self-test, unit benches, sign-off function checks with
-# mutants, the flow through placement with its early checks, the floorplan
-# check.
-test: lint unit
+# coverage and mutants, and beside them the flow through placement with its
+# early checks and the floorplan check. The flow's output is printed when
+# both halves are done, and the gate fails if either failed.
+test:
+	mkdir -p $(BUILD)
+	$(MAKE) test-flow > $(BUILD)/test_flow.log 2>&1 & flow=$$!; \
+	status=0; \
+	$(MAKE) test-function || status=1; \
+	wait $$flow || status=1; \
+	cat $(BUILD)/test_flow.log; \
+	exit $$status
+
+test-function: lint unit
 	$(PYTHON) model/fp32.py --self-test
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+
+test-flow:
 	$(MAKE) place flow-check
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.odb
 

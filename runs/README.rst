@@ -88,6 +88,22 @@ produce the figure.
      - -
      - 1
      - 9,813
+   * - 08
+     - estimates against extraction (run 07 layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 09
+     - RTL proof at each stage (run 07 databases)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Run Records
 ==============
@@ -124,3 +140,11 @@ followed and the figures before and after.
    * - 07
      - ``07_routing_pockets.rst``
      - Detailed routing of run 06, variant D, and the first full sign-off
+   * - 08
+     - ``08_estimate_gap.rst``
+     - Wire capacitance fitted to extraction, 40 ps setup margin at global
+       routing
+   * - 09
+     - ``09_rtl_proof_by_stage.rst``
+     - RTL proof fails from the scan stitch on, which changes no function;
+       listed as a fault of the sign-off command
