@@ -110,3 +110,18 @@ max    = 9100
 figure = "copy_cycles_per_window"
 value  = "(bench_copy_long_cycles - bench_copy_short_cycles) / 48"
 max    = 2.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 178.752 x 149.310 um: 47% starting utilization at about 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 26690
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 1.15
+max    = 1.25
