@@ -17,6 +17,11 @@ mutation of section 5.4.6 to a copy of its model in ``build/model/mutants``
 and fails unless every mutant fails with its expected message. Neither target
 is part of CI.
 
+``make model`` also runs ``arbiter_wait.c``, a breadth-first search over the
+requests, ages and write pipeline of the cache arbiter that finds each port's
+longest wait (section 3.4). It fails when a wait differs from the
+specification or reaches 15 cycles, or after 1,200 s.
+
 Data are modelled as version numbers. Every instruction writes its own
 sequence number, so the value of a window or DRAM word names its last writer.
 At issue, which is in program order, the expected value of every read of the
@@ -37,8 +42,9 @@ window or a DRAM word.
      - Check
    * - Ownership
      - No place is owed a write by one instruction and any access by another.
-       An access is owed from issue until it is made. A bank grant is owed
-       until it reaches the SRAM, and a W beat until the slave writes it.
+       An access is owed from issue until it is made. A bank read is owed
+       until it reaches the SRAM, a bank write until its grant, and a W beat
+       until the slave writes it.
    * - Data
      - Every cache read and every R beat returns the version of the last
        earlier write in program order.
@@ -210,10 +216,18 @@ issue. Cycle g is the cycle of the releasing unit's last bank grant.
    * - g + 5
      - its access reaches the SRAM
 
-A bank access reaches the SRAM two edges after its grant (``LATENCY``), for
-reads and writes alike. A unit writes its destination only after its own
-reads have reached the SRAM, and a store sends its W beat only after its read
-has.
+A bank read reaches the SRAM two edges after its grant (``READ_LATENCY``)
+and a bank write four edges after it (``WRITE_LATENCY``). The arbiter holds a
+write in the cycle after a write, a read two cycles after a write, and a read
+of the same window in the cycle after a write (section 3.3). At most one
+access may reach the banks at an edge. A unit writes its destination only
+after its own reads have reached the SRAM, and a store sends its W beat only
+after its read has.
+
+A write still in the bank pipeline is owed by nobody. The table row of its
+instruction may already be cleared, and a dependent instruction may issue
+before the write reaches the SRAM. The holds then order the accesses, and the
+data and order properties check them where each access reaches the SRAM.
 
 5.4.4.2 Sizes
 ^^^^^^^^^^^^^
@@ -238,7 +252,8 @@ The run uses the sizes in the following table.
      - DMA load, DMA store, lanes (ADD with A and B), copy engine (COPY and
        FILL)
    * - Bank access
-     - 2 edges from grant to SRAM, one grant per cycle
+     - 2 edges from grant to SRAM for reads, 4 for writes, one grant per
+       cycle
 
 5.4.4.3 Left out
 ^^^^^^^^^^^^^^^^
@@ -247,8 +262,9 @@ The pipeline model leaves out the divider, MATMAC, TRANSPOSE and illegal
 instructions, regions of more than one window and every unit's internal
 latency beyond the rules of section 5.4.4.1. Because the compare's only
 timing is that of the table, these are left to the message model. Column
-writes are not modelled, but their longer bank access is covered by the
-probes of section 5.4.6.
+writes are not modelled. Their read reaches the SRAM three edges after the
+grant, between a read and a write, and the unit bench of the cache checks
+it.
 
 5.4.5 Results
 ~~~~~~~~~~~~~
@@ -268,14 +284,18 @@ and vary with the load of the machine.
      - Result
    * - ``messages.m``
      - 6,922,697
-     - 128
+     - 113
      - 60 bytes
      - no error, 11 covers hit
    * - ``dispatch_pipeline.m``
-     - 1,600,683
-     - 130
-     - 40 bytes
-     - no error, 8 covers hit
+     - 1,841,961
+     - 164
+     - 43 bytes
+     - no error, 10 covers hit
+
+In the same run the arbiter search reached 419,294 states with every port's
+choice unchanged and 5,631,228 with changes allowed, in 767 s on one thread,
+and found the waits given in section 3.4.
 
 The covers show that the models reach the interleavings listed in the
 following table (hit counts from the same run).
@@ -309,21 +329,25 @@ following table (hit counts from the same run).
    * - Host held back by a full queue (messages)
      - 97
    * - Head held back by the row written at the last edge (pipeline)
-     - 161,476
+     - 191,202
    * - Release and issue at one edge (pipeline)
-     - 70,426
+     - 83,828
    * - Load held back by a store on its DRAM word (pipeline)
-     - 61,108
+     - 68,904
    * - Store held back by a load on its DRAM word (pipeline)
-     - 21,424
+     - 24,124
    * - In-place ADD in flight (pipeline)
-     - 544,372
+     - 598,794
    * - Three instructions in flight (pipeline)
-     - 360,640
+     - 364,744
    * - NOP at the head with an instruction in flight (pipeline)
-     - 52,632
+     - 59,654
    * - Host held back by a full queue (pipeline)
-     - 2,530
+     - 2,622
+   * - Write held by the write of the cycle before (pipeline)
+     - 142,428
+   * - Read held by a write (pipeline)
+     - 23,432
 
 5.4.6 Mutations and probes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,8 +356,10 @@ Each mutation in the following table is one edit to a model. All were run by
 ``make model-mutants`` and all fail as required. The first trace of each run
 is described in the last column. The verifiers run on four threads, so the
 trace reported for a mutant can differ from run to run, and the column gives
-the traces seen. Every trace other than the two deadlocks is written as a
-testbench case in ``tests/cases/hazard_cases.txt``.
+the traces seen. Every trace other than the two deadlocks and those of the
+last two rows is written as a testbench case in
+``tests/cases/hazard_cases.txt``. The last two rows concern the arbiter,
+whose unit bench has a mutant of its own for each.
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +408,20 @@ testbench case in ``tests/cases/hazard_cases.txt``.
    * - Store never receives B
      - pipeline
      - Deadlock, as for the message model.
-   * - Bank access four edges after its grant
+   * - Read two cycles after a write not held
      - pipeline
-     - The last bank access of an instruction (a STORE's read of window 0,
-       or a LOAD's write of it) is still in the bank pipeline at the edge
-       where a conflicting LOAD issues (ownership).
+     - A read and a write reach the banks at one edge.
+   * - Write port does not give way to an older read port
+     - arbiter search
+     - A read port waits 15 cycles or more, held in every cycle by writes
+       granted beside it.
 
 The pipeline model was also run by hand, with Rumur 2025.02.02 on four
 threads, with the edits in the following table. These runs measure the
 margins of the timing in section 5.4.4.1 and are expected to pass. The runs
 without the ownership property use a stream of 3 instructions to bound their
-time.
+time. They were made on the model before the write stages, with one latency
+for reads and writes, and have not been repeated.
 
 .. list-table::
    :header-rows: 1
@@ -444,12 +473,12 @@ The models show the following, which the specification must state.
     seen by the compare in the next cycle, so the dispatcher can issue one
     instruction per cycle.
 11. With registered pulses and a two-edge bank latency, the releasing unit's
-    last access reaches the SRAM one edge before the earliest dependent issue,
+    last read reaches the SRAM one edge before the earliest dependent issue,
     and the first dependent access reaches the SRAM three edges after that
-    last access. A bank access may land up to three edges after its grant,
-    as the write-back of a column read-modify-write does, without losing
-    ownership. The data stay correct for longer latencies too, provided
-    that accesses reach the SRAM in grant order.
+    last read. A write reaches the SRAM four edges after its grant, later
+    than the dependent issue. The data stay correct because the arbiter's
+    holds make every access reach the SRAM after each write granted before
+    it.
 
 5.4.8 Decisions
 ~~~~~~~~~~~~~~~

@@ -80,7 +80,7 @@ placement can group the units.
      - 6,000
    * - Write scatter
      - ``mxu_write_scatter``
-     - slot scatter, column merge, bank write registers
+     - write stages, slot scatter, column merge, bank write registers
      - 3,000
    * - Banks
      - ``mxu_bank`` x 8
@@ -233,14 +233,19 @@ slots they carry are given below. Slot s of a 512-bit access bus is bits
      - x = line, y = s
      - line / 2 + 0, 2, 4, 6 (half line % 2)
 
-Because a bank has no write mask, a column write is a read-modify-write. It
-holds its four banks and the write port for two cycles: the bank reads the
-word in the first, and in the second the write scatter merges the new half
-with the other half straight from the bank output and writes the word back. A
-later column write to the same word therefore always sees the earlier one.
+Because a bank has no write mask, a column write is a read-modify-write. The
+bank reads the word one edge before the write, and the write scatter merges
+the new half with the other half straight from the bank output (section
+3.3). A later column write to the same word therefore always sees the earlier
+one.
 
-3.3 Read pipeline
------------------
+The write port maps window, row and column orders. A write with the
+transposed code is written in window order, slot s to x = s % 4, y = s / 4.
+No requester writes in that order, because the copy engine transposes on its
+read.
+
+3.3 Read and write pipelines
+----------------------------
 
 A request is registered in its unit at edge 0, and its operand is registered
 in the unit at edge 5. The stages are placed as follows.
@@ -268,9 +273,89 @@ in the unit at edge 5. The stages are placed as follows.
      - transport into the unit's operand registers
      - centre
 
-A write granted in cycle 0 is scattered into per-bank write registers at edge
-1 and written into the SRAM at edge 2 (edge 3 for the write half of a column
-write).
+The write port has two register stages at the bank side, added after the
+RTL freeze because of the routed timing of run 07. There the path from a
+requester's write request register through the write grant, the requester
+select and the slot scatter into the bank write registers missed setup by
+110.9 ps at SS on 246 endpoints. The requirements fix the read latency and
+the accumulate loop but not the write latency. A write granted in cycle 0
+passes the stages below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Stage
+     - Placed at
+   * - 1
+     - stage 1: the requester-selected 512-bit bus, order, slot mask, bank
+       mask, address and column flag are registered, with the scatter control
+       kept once per pair of banks
+     - write scatter and arbiter
+   * - 2
+     - stage 2: slot scatter into the word registers of each bank; for a
+       column write the bank registers are loaded for its read (``ce`` = 1,
+       ``we`` = 0)
+     - beside each bank
+   * - 3
+     - bank registers loaded for the write (``ce`` = 1, ``we`` = 1); a column
+       write reads the word
+     - bank edge
+   * - 4
+     - SRAM write; the write half of a column write is merged with the other
+       half from the bank's read at edge 3
+     - bank
+
+The stage 1 data registers load whenever a write request is raised, so
+their clock gates are enabled from request registers and not from the
+grant. A write reaches the SRAM an even number of edges after its grant, so
+the copy engine's writes, granted in odd cycles, never meet its reads,
+granted in even cycles and at the SRAM two edges later. With three edges
+every copy write would meet the next read.
+
+The word registers hold from edge 2 to edge 4, and a bank's address
+registers serve one access per edge. The arbiter therefore holds a request
+in cycle 1 or 2 that would meet the write granted in cycle 0, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Request
+     - Held when it
+     - Because
+   * - write, cycle 1
+     - shares a bank with the write
+     - the word registers are still in use
+   * - read, cycle 1
+     - shares a bank with a column write
+     - it would meet the column write's read at edge 3
+   * - read, cycle 1
+     - shares a bank and the address with the write
+     - it would read the word at edge 3, before the write
+   * - read, cycle 2
+     - shares a bank with the write
+     - it would meet the write at edge 4
+
+A read in cycle 1 on another address, or on banks that the write does not
+touch, goes ahead. A read granted in cycle 3 or later reaches the SRAM at edge
+5 or later. Every read granted after a write's grant therefore returns the
+written data, and writes to one word reach the SRAM in the order of their
+grants. A unit may count a write as done at its grant, and the release rule
+of section 5.2 is unchanged.
+
+Only writes in consecutive cycles on shared banks lose a cycle. The copy
+engine writes every second cycle, and the lanes and the divider work for
+several cycles between their window writes. A LOAD writes the beats of a
+burst to one row or column line of successive windows, which share their
+banks, so a LOAD writes at most one beat every two cycles.
+
+A core reset clears the stage valid bits and the banks' ``ce`` and ``we``
+registers. A write granted in cycle 0 is lost, and its banks keep their old
+words, when the reset is seen at edge 3 or earlier. Seen at edge 4 or later,
+the write has been made. A column write is never left half merged.
 
 3.4 Arbitration
 ---------------
@@ -292,14 +377,43 @@ The requesters of each port are listed below with their requester numbers.
      - 0 lanes, 1 divider, 2 copy engine, 3 DMA load
 
 Within a port the requesters are served round-robin. Between ports, a request
-is granted only when all its banks are free in that cycle. On a conflict the
-port whose request has waited longer wins, and ties go to WP, then RP0, then
-RP1. The second cycle of a column write blocks its banks and the write port.
-A port's age is cleared when it is granted, so each other port can win
-against a waiting port at most once, and a column-write hold can fall in the
-first cycle of the wait and after each loss. A read port therefore waits at
-most five cycles and the write port at most three. Within a port a requester
-waits at most (N x (port limit + 1) - 1) cycles, with N requesters.
+is granted only when none of its banks is held by the write pipeline
+(section 3.3) and no other port is granted one of them in that cycle. On a
+conflict the port whose request has waited longer wins, and ties go to WP,
+then RP0, then RP1. A port's age is cleared when it is granted, so each other
+port can win against a waiting port at most once.
+
+The write port also gives way to a read port that has waited longer and
+shares a bank with it while that read port is held or loses to the other
+read port. Without this rule a write granted beside a waiting read holds it
+again two cycles later, and writes to alternating banks can hold a read port
+indefinitely.
+
+The longest waits of a port are given below. They were found by an
+exhaustive search over the requests, the ages and the write pipeline of the
+arbiter (``make model``). A port's choice is the requester that round robin
+picks. It changes during a wait only when a requester nearer the pointer
+raises a request, at most three times on WP and RP0 and once on RP1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - Longest wait, same choice (cycles)
+     - Longest wait, choice changed (cycles)
+   * - WP
+     - 4
+     - 4
+   * - RP0
+     - 6
+     - 12
+   * - RP1
+     - 6
+     - 8
+
+Within a port a requester waits at most (N x (port limit + 1) - 1) cycles,
+with N requesters and the port limit of the last column.
 
 4. Execution units
 ==================
@@ -544,7 +658,9 @@ The timing budget at the slow corner (SS, 0.63 V, 100 C) is the period less
 35 ps of setup uncertainty and a 5% derate, about 1.15 ns of path. The SRAM
 read stage has about 0.85 ns left after the macro's derated clock-to-output,
 which has to cover the wire and buffers from a bank to the capture registers
-in its adapter's region. The banks'
+in its adapter's region. On the write port the grant and the requester
+select end at the stage 1 registers, and the scatter from stage 1 to the
+word registers beside the banks has a cycle of its own. The banks'
 inputs need about 50 ps of hold at every corner, so their clock pins hang on
 the register tree, and room is left beside the pin edges for hold buffers.
 
@@ -633,18 +749,24 @@ A read requester drives the signals below, registered in the unit.
 
 A write requester drives ``wr_req``, ``wr_order``, ``wr_wx``, ``wr_wy``,
 ``wr_line`` and ``wr_data[511:0]`` (the slots in the order of ``wr_order``)
-and receives ``wr_gnt``, with the same rules. A requester may hold a request
-for any number of cycles and may change it only after it is granted.
+and receives ``wr_gnt``, with the same rules. ``ORDER_TRANSPOSED`` is written
+as ``ORDER_WINDOW``. The write reaches the SRAM four edges after the edge that
+takes it, and every read granted in a later cycle returns its data. A
+requester may hold a request for any number of cycles and may change it only
+after it is granted.
 
 11.3 Banks
 ----------
 
-The arbiter drives each bank's ``ce``, ``we`` and ``addr`` from registers, and
-the write scatter drives its ``wd``: a register, or for the write half of a
-column write the merge of the register's new half with the other half taken
-from the bank's ``rd``. ``mxu_bank`` holds ``ce_in`` low in ``test_mode``.
-Each read adapter captures the ``rd`` of the banks its port read, two cycles
-after the grant, through a gated clock.
+The arbiter drives each bank's ``ce``, ``we`` and ``addr`` from registers,
+loaded one edge after a read grant and three edges after a write grant (two
+for the read of a column write). The write scatter drives ``wd`` from the
+bank's word registers, loaded two edges after the grant through one clock
+gate per 32-bit half. For the write half of a column write ``wd`` is the
+merge of the new half with the other half taken from the bank's ``rd``.
+``mxu_bank`` holds ``ce_in`` low in ``test_mode``. Each read adapter captures
+the ``rd`` of the banks its port read, two cycles after the grant, through a
+gated clock.
 
 12. Verification
 ================

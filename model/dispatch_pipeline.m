@@ -8,7 +8,8 @@ const
   WORDS   : 2;
   DEPTH   : 2;
   STREAM  : 4;
-  LATENCY : 2;    -- edges from a bank grant to the SRAM access
+  READ_LATENCY  : 2;    -- edges from a read grant to the SRAM access
+  WRITE_LATENCY : 4;    -- edges from a write grant to the SRAM write
 
   CHOICES : 1 + 2 * WINDOWS * WORDS + WINDOWS * WINDOWS * WINDOWS
           + WINDOWS * WINDOWS + WINDOWS;
@@ -21,9 +22,9 @@ type
   count_t   : 0..STREAM;
   choice_t  : 0..CHOICES-1;
   grant_t   : 0..4;
-  slot_t    : 1..LATENCY-1;
+  slot_t    : 1..WRITE_LATENCY-1;
   place_t   : 0..WINDOWS+WORDS-1;
-  owner_t   : 0..3+LATENCY-1;
+  owner_t   : 0..3+WRITE_LATENCY-1;
 
   opcode_t : enum { NOP, LOAD, STORE, ADD, COPY, FILL };
   unit_t   : enum { DMA_LOAD, DMA_STORE, LANES, COPY_ENGINE };
@@ -271,6 +272,27 @@ begin
   end;
 end;
 
+-- Arbiter holds. Every window access uses all eight banks. A write waits
+-- out the write of the cycle before. A read waits out the write of two
+-- cycles before, which reaches the SRAM with it, and the write of the cycle
+-- before on its own window, which it would overtake.
+function held(u : unit_t) : boolean;
+begin
+  if units[u].phase = WRITE_D then
+    return banks[1].valid & banks[1].write;
+  end;
+  return banks[2].valid & banks[2].write
+       | banks[1].valid & banks[1].write
+         & banks[1].window = origin(units[u].instr, claim_of(units[u].phase));
+end;
+
+function lands_now(s : slot_t) : boolean;
+begin
+  return banks[s].valid
+       & (banks[s].write & s = WRITE_LATENCY - 1
+          | !banks[s].write & s = READ_LATENCY - 1);
+end;
+
 function load_waits_for_r() : boolean;
 begin
   return units[DMA_LOAD].busy & units[DMA_LOAD].phase = WAIT_R;
@@ -324,15 +346,14 @@ begin
 end;
 
 -- access still owed to place p: 0 none, 1 read, 2 write
+-- A write in the bank pipeline owes nothing here. The arbiter's holds land
+-- it before every access granted after it, which land() asserts.
 function owner_owes(x : owner_t; p : place_t) : 0..2;
 begin
   if x >= 4 then
     alias t : banks[x - 3] do
-      if p >= WINDOWS | t.window != p then
+      if p >= WINDOWS | t.window != p | t.write then
         return 0;
-      end;
-      if t.write then
-        return 2;
       end;
       return 1;
     end;
@@ -494,12 +515,15 @@ ruleset host : boolean; g : grant_t; r : boolean; w : boolean; n : choice_t do
     & (!host | accepted < STREAM & queued < DEPTH)
     & (!r | load_waits_for_r())
     & (!w | store_writes_dram())
-    & (g = 0 | exists v : unit_t do unit_number(v) = g & requesting(v) end)
+    & (g = 0 | exists v : unit_t do unit_number(v) = g & requesting(v) & !held(v) end)
   ==>
   var
     issuing : boolean;
     pulse   : array [unit_t] of pulses_t;
     before  : array [slot_t] of access_t;
+    landed  : array [slot_t] of boolean;
+    reads   : 0..WRITE_LATENCY;
+    writes  : 0..WRITE_LATENCY;
     x       : access_t;
     i       : instr_t;
     u       : unit_t;
@@ -512,14 +536,32 @@ ruleset host : boolean; g : grant_t; r : boolean; w : boolean; n : choice_t do
       pulse[v].complete := false;
     end;
 
-    -- oldest grant reaches the SRAM
-    before := banks;
-    if before[LATENCY - 1].valid then
-      land(before[LATENCY - 1]);
+    -- reads and writes due at this edge reach the SRAM
+    reads := 0;
+    writes := 0;
+    for s : slot_t do
+      landed[s] := lands_now(s);
+      if landed[s] then
+        land(banks[s]);
+        if banks[s].write then
+          writes := writes + 1;
+        else
+          reads := reads + 1;
+        end;
+      end;
     end;
+    assert reads + writes <= 1 "two accesses reach the banks at one edge";
+    assert !banks[WRITE_LATENCY - 1].valid | landed[WRITE_LATENCY - 1] "access left in the bank pipeline";
+
+    before := banks;
     for s : slot_t do
       if s > 1 then
-        banks[s] := before[s - 1];
+        if landed[s - 1] then
+          undefine banks[s];
+          banks[s].valid := false;
+        else
+          banks[s] := before[s - 1];
+        end;
       end;
     end;
     undefine banks[1];
@@ -770,4 +812,10 @@ cover "NOP at the head with an instruction in flight"
 
 cover "host held back by a full queue"
   queued = DEPTH & accepted < STREAM;
+
+cover "write held by the write of the cycle before"
+  exists u : unit_t do requesting(u) & units[u].phase = WRITE_D & held(u) end;
+
+cover "read held by a write"
+  exists u : unit_t do requesting(u) & units[u].phase != WRITE_D & held(u) end;
 

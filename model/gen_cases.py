@@ -670,13 +670,14 @@ def run_orders(run):
         run.instr(compute_word(MUL, width=2, height=2, d=(0, 4 + 2 * (number % 2)), a=(8, 8), b=(10, 8)))
     run.instr(dma_word(STORE, run.address(0xE8000), column=1, pitch=16, x=0, y=0, width=12, height=4))
 
-    # one-beat column bursts: lines of both bank halves alternate, and each
-    # column write still holds the write port for two cycles
+    # one-beat column bursts: lines 0 and 1 share the even banks and lines 2
+    # and 3 the odd ones, so of the 63 steps between the 64 column writes the
+    # 32 within a bank half wait a cycle for the write before
     run.mem_mode(ar=0, aw=0, w=0, r_gap=0, r_delay=(0, 0), b_delay=(0, 2))
     run.read_span(dma_word(LOAD, run.address(0x7F000), column=1, pitch=1, x=0, y=15, width=16, height=1),
-                  2 * 64 - 2)
+                  32 * 2 + 31)
 
-    # divider windows finishing while column loads hold the write port every other cycle
+    # divider windows finishing while column loads hold the write port on shared banks
     run.instr(compute_word(DIV, width=4, height=1, d=(8, 4), a=(0, 0), b=(4, 0)))
     for _ in range(3):
         run.instr(dma_word(LOAD, run.address(0x50000), column=1, pitch=16, x=0, y=8, width=16, height=4))

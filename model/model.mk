@@ -56,11 +56,35 @@ define model_check
 	[ "$$verdict" = PASS ] || touch $(MODEL_OUT)/failed
 endef
 
+# The arbiter's longest port waits, by exhaustive search, against the
+# figures of the specification (section 3.4)
+ARBITER_LIMIT := 1200
+ARBITER_WAITS := 'choice unchanged .* WP 4 RP0 6 RP1 6$$' 'choice changes allowed .* WP 4 RP0 12 RP1 8$$'
+
+define arbiter_check
+	$(MODEL_CC) -Wall -o $(MODEL_OUT)/$(1) $(2)
+	@rc=0; start=$$(date +%s); \
+	timeout $(ARBITER_LIMIT) $(MODEL_OUT)/$(1) > $(MODEL_OUT)/$(1).log 2>&1 || rc=$$?; \
+	wall=$$(( $$(date +%s) - start )); \
+	verdict=PASS; \
+	for pattern in $(ARBITER_WAITS); do \
+	  grep -q "$$pattern" $(MODEL_OUT)/$(1).log || verdict="FAIL (waits differ)"; \
+	done; \
+	if [ $$rc -eq 124 ]; then verdict="FAIL (past $(ARBITER_LIMIT) s)"; \
+	elif [ $$rc -ne 0 ]; then verdict="FAIL (exit $$rc)"; fi; \
+	printf '%-20s %12s states %6s s  %s\n' $(1) \
+	  "$$(sed -n 's/.* \([0-9]*\) states,.*/\1/p' $(MODEL_OUT)/$(1).log | tail -n 1)" $$wall "$$verdict" \
+	  | tee -a $(MODEL_OUT)/summary.txt; \
+	cat $(MODEL_OUT)/$(1).log; \
+	[ "$$verdict" = PASS ] || touch $(MODEL_OUT)/failed
+endef
+
 model:
 	$(model_tools)
 	@rm -f $(MODEL_OUT)/summary.txt $(MODEL_OUT)/failed
 	$(call model_check,messages)
 	$(call model_check,dispatch_pipeline)
+	$(call arbiter_check,arbiter_wait,$(MODEL_SRC)/arbiter_wait.c)
 	@echo "model: logs in $(MODEL_OUT)"
 	@[ ! -e $(MODEL_OUT)/failed ] || { echo "model: FAILED"; exit 1; }
 
@@ -106,9 +130,9 @@ mutant_stale_decode := \
 mutant_no_b := \
   -e 's/^          pulse\[DMA_STORE\].complete := true;/          -- no B/'
 
-# bank access lands four edges after its grant
-mutant_latency_4 := \
-  -e 's/^  LATENCY : 2;/  LATENCY : 4;/'
+# read granted two cycles after a write is not held
+mutant_no_read_hold := \
+  -e 's/^  return banks\[2\].valid \& banks\[2\].write$$/  return false/'
 
 #   $(1) mutant   $(2) source model   $(3) expected message
 define model_mutant
@@ -138,5 +162,16 @@ model-mutants:
 	$(call model_mutant,busy_from_unit,dispatch_pipeline,release and issue on one table row)
 	$(call model_mutant,stale_decode,dispatch_pipeline,issue out of program order)
 	$(call model_mutant,no_b,dispatch_pipeline,deadlock)
-	$(call model_mutant,latency_4,dispatch_pipeline,invariant "ownership" failed)
+	$(call model_mutant,no_read_hold,dispatch_pipeline,two accesses reach the banks at one edge)
+	@sed 's/^        if (above\[p\]\[WP\] \&\& (banks\[p\] \& banks\[WP\]) \&\& active\[p\]) {/        if (0) {/' \
+	  $(MODEL_SRC)/arbiter_wait.c > $(MODEL_OUT)/mutants/no_write_yield.c
+	@! cmp -s $(MODEL_SRC)/arbiter_wait.c $(MODEL_OUT)/mutants/no_write_yield.c \
+	  || { echo "no_write_yield: edit did not apply"; touch $(MODEL_OUT)/failed; }
+	$(MODEL_CC) -o $(MODEL_OUT)/mutants/no_write_yield $(MODEL_OUT)/mutants/no_write_yield.c
+	@rc=0; timeout $(ARBITER_LIMIT) $(MODEL_OUT)/mutants/no_write_yield > $(MODEL_OUT)/mutants/no_write_yield.log 2>&1 || rc=$$?; \
+	if [ $$rc -eq 1 ] && grep -q 'FAIL: a port can wait' $(MODEL_OUT)/mutants/no_write_yield.log; then verdict="FAILS as required"; \
+	elif [ $$rc -eq 0 ]; then verdict="SURVIVED"; \
+	else verdict="ERROR (exit $$rc, other message)"; fi; \
+	printf '%-20s %-18s %s\n' no_write_yield arbiter_wait "$$verdict" | tee -a $(MODEL_OUT)/mutants/summary.txt; \
+	[ "$$verdict" = "FAILS as required" ] || touch $(MODEL_OUT)/failed
 	@[ ! -e $(MODEL_OUT)/failed ] || { echo "model-mutants: FAILED"; exit 1; }

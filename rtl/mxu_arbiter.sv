@@ -35,7 +35,8 @@ module mxu_arbiter (
   output logic [3:0]      wp_gnt,
   output logic [3:0]      wp_pick,
   output logic [1:0]      wp_pick_order,
-  output logic [15:0]     wp_write_slots,
+  output logic [15:0]     wp_pick_slots,
+  output logic            wp_granted,
 
   output logic [7:0]      bank_ce,
   output logic [7:0]      bank_we,
@@ -197,13 +198,12 @@ module mxu_arbiter (
   // Grant between ports
   // ==========================================================================
 
-  // second cycle of a column write
-  logic       column_pending_q;
-  logic [7:0] column_banks_q;
-  logic [7:0] column_address_q;
-  logic [7:0] blocked_banks;
-
-  assign blocked_banks = column_banks_q & {8{column_pending_q}};
+  // writes granted one and two cycles back
+  logic [7:0] write_banks_q1;
+  logic [7:0] write_address_q1;
+  logic       write_column_q1;
+  logic [7:0] write_banks_q2;
+  logic [7:0] write_address_q2;
 
   // registered outcome of the age compare
   logic                        wp_over_rp0_q;
@@ -225,14 +225,39 @@ module mxu_arbiter (
   logic [PORTS-1:0][PORTS-1:0] overlap;
   logic [PORTS-1:0]            granted;
 
+  logic [PORTS-1:0]            held;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      free[p] = active[p] & ~(|(port_banks[p] & blocked_banks));
       for (int q = 0; q < PORTS; q++) begin
         overlap[p][q] = |(port_banks[p] & port_banks[q]);
       end
     end
-    free[WP] = free[WP] & ~column_pending_q;
+  end
+
+  // Bank holds from the write pipeline
+  always_comb begin
+    for (int p = RP0; p <= RP1; p++) begin
+      held[p] = |(port_banks[p] & write_banks_q2)
+              | (write_column_q1 & (|(port_banks[p] & write_banks_q1)))
+              | ((|(port_banks[p] & write_banks_q1)) & (port_address[p] == write_address_q1));
+    end
+    held[WP] = |(port_banks[WP] & write_banks_q1);
+  end
+
+  // The write port also gives way to an older read port on a shared bank
+  // when that port is held or loses to the other read port. Otherwise a
+  // write granted beside it holds it again two cycles later, and a stream
+  // of writes could starve it.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      free[p] = active[p] & ~held[p];
+    end
+    for (int p = RP0; p <= RP1; p++) begin
+      if (above[p][WP] & overlap[WP][p] & active[p]) begin
+        free[WP] = 1'b0;
+      end
+    end
   end
 
   // A port loses to another port above it that shares a bank, unless that
@@ -256,9 +281,10 @@ module mxu_arbiter (
   assign rp0_gnt = pick[RP0] & {4{granted[RP0]}};
   assign rp1_gnt = pick[RP1][1:0] & {2{granted[RP1]}};
 
-  assign wp_pick        = pick[WP];
-  assign wp_pick_order  = port_order[WP];
-  assign wp_write_slots = port_slots[WP] & {16{granted[WP]}};
+  assign wp_pick       = pick[WP];
+  assign wp_pick_order = port_order[WP];
+  assign wp_pick_slots = port_slots[WP];
+  assign wp_granted    = granted[WP];
 
   assign rp0_pick_order = port_order[RP0];
   assign rp0_pick_line  = port_line[RP0];
@@ -315,44 +341,50 @@ module mxu_arbiter (
   end
 
   // ==========================================================================
-  // Column write hold
+  // Write pipeline
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      column_pending_q <= 1'b0;
+      write_banks_q1  <= '0;
+      write_column_q1 <= 1'b0;
+      write_banks_q2  <= '0;
     end else begin
-      column_pending_q <= granted[WP] & port_merge[WP];
+      write_banks_q1  <= port_banks[WP] & {8{granted[WP]}};
+      write_column_q1 <= granted[WP] & port_merge[WP];
+      write_banks_q2  <= write_banks_q1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (granted[WP]) begin
-      column_banks_q   <= port_banks[WP];
-      column_address_q <= port_address[WP];
-    end
+    write_address_q1 <= port_address[WP];
+    write_address_q2 <= write_address_q1;
   end
 
   // ==========================================================================
   // Bank address registers
   // ==========================================================================
 
+  // Reads load the registers one edge after their grant. A write loads them
+  // three edges after its grant, and a column write loads them a cycle
+  // earlier as well for its read.
   logic [7:0]      access_next;
   logic [7:0]      write_next;
   logic [7:0][7:0] address_next;
+  logic [7:0]      column_read;
+
+  assign column_read = write_banks_q1 & {8{write_column_q1}};
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      access_next[b]  = blocked_banks[b];
-      write_next[b]   = blocked_banks[b];
-      address_next[b] = column_address_q & {8{blocked_banks[b]}};
-      for (int p = 0; p < PORTS; p++) begin
+      access_next[b]  = column_read[b] | write_banks_q2[b];
+      write_next[b]   = write_banks_q2[b];
+      address_next[b] = (write_address_q1 & {8{column_read[b]}})
+                      | (write_address_q2 & {8{write_banks_q2[b]}});
+      for (int p = RP0; p <= RP1; p++) begin
         if (granted[p] && port_banks[p][b]) begin
           access_next[b]  = 1'b1;
           address_next[b] = address_next[b] | port_address[p];
-          if (p == WP) begin
-            write_next[b] = ~port_merge[WP];
-          end
         end
       end
     end

@@ -44,7 +44,8 @@ module mxu_cache (
   logic [7:0]       rp1_pick_banks;
   logic [3:0]       wp_pick;
   logic [1:0]       wp_pick_order;
-  logic [15:0]      wp_write_slots;
+  logic [15:0]      wp_pick_slots;
+  logic             wp_granted;
   logic [7:0]       bank_ce;
   logic [7:0]       bank_we;
   logic [7:0][7:0]  bank_addr;
@@ -84,7 +85,8 @@ module mxu_cache (
     .wp_gnt         (wp_gnt),
     .wp_pick        (wp_pick),
     .wp_pick_order  (wp_pick_order),
-    .wp_write_slots (wp_write_slots),
+    .wp_pick_slots  (wp_pick_slots),
+    .wp_granted     (wp_granted),
     .bank_ce        (bank_ce),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr)
@@ -132,10 +134,13 @@ module mxu_cache (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .wp_req      (wp_req),
+    .wp_order    (wp_order),
+    .wp_data     (wp_data),
     .pick        (wp_pick),
     .pick_order  (wp_pick_order),
-    .write_slots (wp_write_slots),
-    .wp_data     (wp_data),
+    .pick_slots  (wp_pick_slots),
+    .granted     (wp_granted),
     .bank_rd     (bank_rd),
     .bank_wd     (bank_wd)
   );

@@ -107,12 +107,3 @@ files     = ["tb/mxu_axi_memory.sv", "tb/mxu_ring_driver.sv", "tb/hillstar_mxu_t
 defines   = ["MXU_LANES=4"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload"]
-
-# ------------------------------------------------------------------
-# Coverage
-# ------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "mxu_write_scatter"
-text   = ["mxu_pkg::ORDER_TRANSPOSED"]
-reason = "No write requester drives the transposed order. The copy engine transposes on its read and writes windows, the lanes and the divider write windows, the DMA load writes rows or columns, and an idle write port selects the window order."

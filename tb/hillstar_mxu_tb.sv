@@ -445,8 +445,8 @@ module hillstar_mxu_tb;
   endtask
 
   // The measured LOAD cannot complete sooner than its cache writes allow after
-  // its first R beat, because every column write holds the write port for two
-  // cycles.
+  // its first R beat, because a write waits a cycle after a write granted on
+  // one of its banks.
   task automatic do_read_span();
     longint start;
     longint first_beat;

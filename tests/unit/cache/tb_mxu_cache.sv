@@ -9,15 +9,15 @@ module tb_mxu_cache;
   localparam int LATENCY    = 4;
 
   // Longest port wait. Every other port can win against a waiting port at
-  // most once, because its age restarts at zero when it is granted. A
-  // column hold blocks a read port in the first cycle of its wait and after
-  // each of those two losses, when the write port can take a column write
-  // beside the winner. The write port meets its own hold only first.
+  // most once, because its age restarts at zero when it is granted. The
+  // other limits are those of the exhaustive search in model/arbiter_wait.c,
+  // the first for a wait in which the port's choice stays, the second for
+  // one in which new requesters take it.
   localparam int LOSS_BOUND       = 2;
-  localparam int READ_HOLD_BOUND  = 3;
-  localparam int WRITE_HOLD_BOUND = 1;
-  localparam int READ_PORT_BOUND  = 5;
-  localparam int WRITE_PORT_BOUND = 3;
+  localparam int READ_PORT_BOUND  = 6;
+  localparam int WRITE_PORT_BOUND = 4;
+  localparam int RP0_CHANGE_BOUND = 12;
+  localparam int RP1_CHANGE_BOUND = 8;
 
   // Requester numbering in this bench: 0 to 3 RP0, 4 and 5 RP1, 6 to 9 WP
   localparam int FIRST_RP1 = 4;
@@ -204,11 +204,17 @@ module tb_mxu_cache;
     return slots;
   endfunction
 
+  // The write port takes the transposed code as window order
   task automatic model_write(input access_t access);
-    int x;
-    int y;
+    access_t as_written;
+    int      x;
+    int      y;
+    as_written = access;
+    if (access.order == 2'd1) begin
+      as_written.order = 2'd0;
+    end
     for (int s = 0; s < 16; s++) begin
-      if (slot_element(access, s, x, y)) begin
+      if (slot_element(as_written, s, x, y)) begin
         element[int'(access.wy) * 4 + y][int'(access.wx) * 4 + x] = access.data[s];
       end
     end
@@ -258,9 +264,17 @@ module tb_mxu_cache;
   int            port_losses [3];
   int            port_holds [3];
   int            pointer [3];
-  int            wait_histogram [3][8];
-  logic [7:0]    column_hold;
-  logic          column_write_last;
+  int            wait_histogram [3][16];
+  int            first_candidate [3];
+  logic          choice_changed [3];
+  logic [7:0]    write_banks_1;
+  logic [7:0]    write_banks_2;
+  logic          write_column_1;
+  logic [3:0]    write_wx_1;
+  logic [3:0]    write_wy_1;
+  longint        grant_cycle [REQUESTERS];
+  int            grant_gap [REQUESTERS];
+  longint        gap_from;
   access_t       last_write;
   longint        last_write_cycle;
   int            reads_checked;
@@ -282,8 +296,22 @@ module tb_mxu_cache;
     return (p == 2) ? WRITE_PORT_BOUND : READ_PORT_BOUND;
   endfunction
 
-  function automatic int hold_bound(input int p);
-    return (p == 2) ? WRITE_HOLD_BOUND : READ_HOLD_BOUND;
+  function automatic int change_bound(input int p);
+    return (p == 2) ? WRITE_PORT_BOUND : ((p == 0) ? RP0_CHANGE_BOUND : RP1_CHANGE_BOUND);
+  endfunction
+
+  // Holds from the writes granted one and two cycles back
+  function automatic bit write_held(input int p, input access_t access);
+    logic [7:0] banks;
+    bit         same_address;
+    banks        = access_banks(access);
+    same_address = access.wx == write_wx_1 && access.wy == write_wy_1;
+    if (p == 2) begin
+      return (banks & write_banks_1) != '0;
+    end
+    return (banks & write_banks_2) != '0
+           || (write_column_1 && (banks & write_banks_1) != '0)
+           || ((banks & write_banks_1) != '0 && same_address);
   endfunction
 
   function automatic int first_requester(input int p);
@@ -296,7 +324,7 @@ module tb_mxu_cache;
 
   // A requester is passed over by at most all others of its port once
   function automatic int requester_bound(input int r);
-    return port_requesters(port_of(r)) * (port_bound(port_of(r)) + 1) - 1;
+    return port_requesters(port_of(r)) * (change_bound(port_of(r)) + 1) - 1;
   endfunction
 
   // Tie order WP, RP0, RP1
@@ -353,8 +381,10 @@ module tb_mxu_cache;
     logic [9:0]    grant;
     logic [7:0]    taken;
     logic [7:0]    banks;
-    logic [7:0]    next_hold;
-    logic          column_write;
+    logic [7:0]    next_banks;
+    logic          next_column;
+    logic [3:0]    next_wx;
+    logic [3:0]    next_wy;
     logic [2:0]    port_granted;
     logic [2:0]    port_active;
     pending_read_t entry;
@@ -367,10 +397,10 @@ module tb_mxu_cache;
     clear_written_words();
 
     if (trace_from >= 0 && cycle >= trace_from && cycle < trace_from + 12) begin
-      $display("trace %0d: rp0 %b/%b rp1 %b/%b wp %b/%b ages %0d %0d %0d hold %b", cycle,
+      $display("trace %0d: rp0 %b/%b rp1 %b/%b wp %b/%b ages %0d %0d %0d writes %b %b", cycle,
                rp0_req, rp0_gnt, rp1_req, rp1_gnt, wp_req, wp_gnt,
                dut.u_arbiter.age_q[0], dut.u_arbiter.age_q[1], dut.u_arbiter.age_q[2],
-               dut.u_arbiter.blocked_banks);
+               dut.u_arbiter.write_banks_q1, dut.u_arbiter.write_banks_q2);
       for (int r = 0; r < REQUESTERS; r++) begin
         if (active[r]) begin
           $display("    requester %0d order %0d line %0d banks %b", r, current[r].order, current[r].line,
@@ -391,26 +421,28 @@ module tb_mxu_cache;
     if ($countones(rp0_gnt) > 1 || $countones(rp1_gnt) > 1 || $countones(wp_gnt) > 1) begin
       fail("two grants on one port");
     end
-    if (column_write_last && wp_gnt != '0) begin
-      fail("write granted in the second cycle of a column write");
-    end
 
-    taken        = column_hold;
-    next_hold    = '0;
-    column_write = 1'b0;
+    taken        = '0;
     port_granted = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
       granted[r] = grant[r] && active[r];
       if (granted[r]) begin
         banks = access_banks(current[r]);
+        port  = port_of(r);
         if ((banks & taken) != '0) begin
           fail($sformatf("requester %0d granted banks %b already taken %b", r, banks, taken));
         end
-        port                           = port_of(r);
+        if (write_held(port, current[r])) begin
+          fail($sformatf("requester %0d granted on banks %b held by the write pipeline", r, banks));
+        end
         order_code                     = int'(current[r].order);
         taken                          = taken | banks;
         port_granted[port]             = 1'b1;
         order_count[port][order_code] += 1;
+        if (grant_cycle[r] >= gap_from && cycle - grant_cycle[r] > longint'(grant_gap[r])) begin
+          grant_gap[r] = int'(cycle - grant_cycle[r]);
+        end
+        grant_cycle[r]                 = cycle;
       end
     end
 
@@ -429,13 +461,19 @@ module tb_mxu_cache;
       end
     end
 
+    next_banks  = '0;
+    next_column = 1'b0;
+    next_wx     = write_wx_1;
+    next_wy     = write_wy_1;
     for (int r = FIRST_WP; r < REQUESTERS; r++) begin
       if (granted[r]) begin
         model_write(current[r]);
         writes_done++;
+        next_banks  = access_banks(current[r]);
+        next_column = current[r].order == 2'd3;
+        next_wx     = current[r].wx;
+        next_wy     = current[r].wy;
         if (current[r].order == 2'd3) begin
-          column_write = 1'b1;
-          next_hold    = access_banks(current[r]);
           if (last_write_cycle == cycle - 2 && last_write.order == 2'd3
               && last_write.wx == current[r].wx && last_write.wy == current[r].wy
               && (last_write.line ^ current[r].line) == 2'd1) begin
@@ -459,14 +497,26 @@ module tb_mxu_cache;
         end
       end
       if (candidate[p] >= 0) begin
-        port_active[p]      = 1'b1;
-        candidate_banks[p]  = access_banks(current[candidate[p]]);
-        candidate_held[p]   = ((candidate_banks[p] & column_hold) != '0) || (p == 2 && column_write_last);
+        port_active[p]     = 1'b1;
+        candidate_banks[p] = access_banks(current[candidate[p]]);
+        candidate_held[p]  = write_held(p, current[candidate[p]]);
       end else begin
         candidate_banks[p] = '0;
         candidate_held[p]  = 1'b0;
       end
     end
+
+    // the write port gives way to an older read port on a shared bank
+    for (int q = 0; q < 2; q++) begin
+      if (port_active[2] && port_active[q] && port_wait[q] > port_wait[2]
+          && (candidate_banks[q] & candidate_banks[2]) != '0) begin
+        if (port_granted[2]) begin
+          fail($sformatf("write granted over an older read port %0d on a shared bank", q));
+        end
+        candidate_held[2] = 1'b1;
+      end
+    end
+
     for (int p = 0; p < 3; p++) begin
       if (port_granted[p]) begin
         if (!granted[candidate[p]]) begin
@@ -509,6 +559,12 @@ module tb_mxu_cache;
     end
     for (int p = 0; p < 3; p++) begin
       if (port_active[p] && !port_granted[p]) begin
+        if (port_wait[p] == 0) begin
+          first_candidate[p] = candidate[p];
+          choice_changed[p]  = 1'b0;
+        end else if (candidate[p] != first_candidate[p]) begin
+          choice_changed[p] = 1'b1;
+        end
         port_wait[p]++;
         denied_cycles[p]++;
         if (candidate_held[p]) begin
@@ -519,14 +575,14 @@ module tb_mxu_cache;
         if (port_wait[p] > max_port_wait[p]) begin
           max_port_wait[p] = port_wait[p];
         end
-        if (port_wait[p] == port_bound(p) + 1) begin
-          fail($sformatf("port %0d waited more than %0d cycles", p, port_bound(p)));
+        if (!choice_changed[p] && port_wait[p] == port_bound(p) + 1) begin
+          fail($sformatf("port %0d waited more than %0d cycles for one choice", p, port_bound(p)));
+        end
+        if (port_wait[p] == change_bound(p) + 1) begin
+          fail($sformatf("port %0d waited more than %0d cycles", p, change_bound(p)));
         end
         if (port_losses[p] == LOSS_BOUND + 1) begin
           fail($sformatf("port %0d lost arbitration more than %0d times in a row", p, LOSS_BOUND));
-        end
-        if (port_holds[p] == hold_bound(p) + 1) begin
-          fail($sformatf("port %0d met more than %0d column holds in a row", p, hold_bound(p)));
         end
       end else begin
         if (port_wait[p] > 0) begin
@@ -538,8 +594,11 @@ module tb_mxu_cache;
       end
     end
 
-    column_hold       = next_hold;
-    column_write_last = column_write;
+    write_banks_2  = write_banks_1;
+    write_banks_1  = next_banks;
+    write_column_1 = next_column;
+    write_wx_1     = next_wx;
+    write_wy_1     = next_wy;
   endtask
 
   // ==========================================================================
@@ -662,6 +721,107 @@ module tb_mxu_cache;
   endtask
 
   // ==========================================================================
+  // Directed checks
+  // ==========================================================================
+
+  task automatic expect_spacing(input string name, input int first, input int second, input int spacing);
+    longint distance;
+    distance = grant_cycle[second] - grant_cycle[first];
+    if (distance < 0) begin
+      distance = -distance;
+    end
+    if (distance != longint'(spacing)) begin
+      fail($sformatf("%s: grants %0d cycles apart, expected %0d", name, distance, spacing));
+    end
+  endtask
+
+  task automatic expect_order(input string name, input int first, input int second, input int spacing);
+    if (grant_cycle[second] - grant_cycle[first] != longint'(spacing)) begin
+      fail($sformatf("%s: second grant %0d cycles after the first, expected %0d", name,
+                     grant_cycle[second] - grant_cycle[first], spacing));
+    end
+  endtask
+
+  // Reset for one edge, k edges after the edge that ends the grant of a
+  // write. The bank write registers are loaded at the third edge, so the
+  // write is lost when the reset is seen at that edge or earlier.
+  task automatic reset_during_write(input int k, input bit column);
+    access_t           access;
+    longint            last_grant;
+    logic [7:0]        banks;
+    logic [7:0]        address;
+    logic [7:0][63:0]  old_words;
+    logic [7:0][63:0]  words;
+    logic [7:0][63:0]  expected;
+    logic [15:0][31:0] old_slots;
+    bit                lands;
+
+    access  = make_access(column ? 2'd3 : 2'd0, 4'(k + 2), 4'd14, 2'(k));
+    banks   = access_banks(access);
+    address = {access.wy, access.wx};
+    lands   = k >= 2;
+    for (int b = 0; b < 8; b++) begin
+      old_words[b] = sram_word(b, address);
+    end
+    for (int w = 0; w < 16; w++) begin
+      old_slots[w] = element[int'(access.wy) * 4 + w / 4][int'(access.wx) * 4 + w % 4];
+    end
+
+    last_grant = grant_cycle[FIRST_WP];
+    push(FIRST_WP, access);
+    while (grant_cycle[FIRST_WP] == last_grant) begin
+      @(posedge clk);
+    end
+    repeat (k) @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    for (int p = 0; p < 3; p++) begin
+      pointer[p] = 0;
+    end
+    write_banks_1  = '0;
+    write_banks_2  = '0;
+    write_column_1 = 1'b0;
+    repeat (6) @(posedge clk);
+
+    // the scoreboard took the write at its grant
+    if (!lands) begin
+      for (int w = 0; w < 16; w++) begin
+        element[int'(access.wy) * 4 + w / 4][int'(access.wx) * 4 + w % 4] = old_slots[w];
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      words[b] = sram_word(b, address);
+      for (int h = 0; h < 2; h++) begin
+        expected[b][32*h +: 32] = element[int'(access.wy) * 4 + (2 * b + h) / 4][int'(access.wx) * 4 + (2 * b + h) % 4];
+      end
+      if (words[b] !== expected[b]) begin
+        fail($sformatf("reset %0d edges into a %s write: bank %0d holds %016x, expected %016x (%s)",
+                       k, column ? "column" : "window", b, words[b], expected[b],
+                       lands ? "written" : "old word"));
+      end
+    end
+    if (!lands && banks != '0 && words != old_words) begin
+      fail("reset: a lost write changed a bank");
+    end
+  endtask
+
+  function automatic logic [63:0] sram_word(input int b, input logic [7:0] address);
+    unique case (b)
+      0: return dut.u_bank0.u_sram.mem[address];
+      1: return dut.u_bank1.u_sram.mem[address];
+      2: return dut.u_bank2.u_sram.mem[address];
+      3: return dut.u_bank3.u_sram.mem[address];
+      4: return dut.u_bank4.u_sram.mem[address];
+      5: return dut.u_bank5.u_sram.mem[address];
+      6: return dut.u_bank6.u_sram.mem[address];
+      default: return dut.u_bank7.u_sram.mem[address];
+    endcase
+  endfunction
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -669,6 +829,7 @@ module tb_mxu_cache;
   int random_cycles;
   int pairs_before;
   int trace_from;
+  longint copy_start;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -689,8 +850,11 @@ module tb_mxu_cache;
     random_traffic    = 1'b0;
     errors            = 0;
     cycle             = 0;
-    column_hold       = '0;
-    column_write_last = 1'b0;
+    write_banks_1     = '0;
+    write_banks_2     = '0;
+    write_column_1    = 1'b0;
+    write_wx_1        = '0;
+    write_wy_1        = '0;
     last_write_cycle  = -10;
     reads_checked     = 0;
     writes_done       = 0;
@@ -707,6 +871,9 @@ module tb_mxu_cache;
       script_count[r] = 0;
       wait_cycles[r] = 0;
       max_wait[r]    = 0;
+      grant_cycle[r] = 0;
+      grant_gap[r]   = 0;
+      gap_from       = 0;
       current[r]     = make_access(0, 0, 0, 0);
     end
     for (int p = 0; p < 3; p++) begin
@@ -714,7 +881,9 @@ module tb_mxu_cache;
       port_losses[p]   = 0;
       port_holds[p]    = 0;
       pointer[p]       = 0;
-      for (int w = 0; w < 8; w++) begin
+      first_candidate[p] = -1;
+      choice_changed[p]  = 1'b0;
+      for (int w = 0; w < 16; w++) begin
         wait_histogram[p][w] = 0;
       end
       max_port_wait[p] = 0;
@@ -766,6 +935,66 @@ module tb_mxu_cache;
       fail($sformatf("%0d of 64 directed column pairs were back to back", column_pairs - pairs_before));
     end
     pairs_before = column_pairs;
+
+    // ------------------------------------------------------------------------
+    // Directed write timing
+    // ------------------------------------------------------------------------
+
+    // back-to-back writes from two requesters, on shared and on other banks
+    push(FIRST_WP, make_access(0, 3, 4, 0));
+    push(FIRST_WP + 1, make_access(0, 5, 6, 0));
+    drain();
+    expect_spacing("window writes on shared banks", FIRST_WP, FIRST_WP + 1, 2);
+    push(FIRST_WP + 2, make_access(2, 3, 4, 0));
+    push(FIRST_WP + 3, make_access(2, 5, 6, 1));
+    drain();
+    expect_spacing("row writes on other banks", FIRST_WP + 2, FIRST_WP + 3, 1);
+    push(FIRST_WP, make_access(3, 7, 8, 0));
+    push(FIRST_WP + 1, make_access(3, 7, 8, 2));
+    drain();
+    expect_spacing("column writes on other banks", FIRST_WP, FIRST_WP + 1, 1);
+
+    // a read in the cycle after a write to the same address waits for the
+    // write, and one to another address does not
+    push(FIRST_WP + 2, make_access(0, 9, 9, 0));
+    push(1, make_access(0, 9, 9, 0));
+    drain();
+    expect_order("read after write, same address", FIRST_WP + 2, 1, 3);
+    push(FIRST_WP + 2, make_access(0, 9, 9, 0));
+    push(FIRST_RP1, make_access(1, 9, 10, 0));
+    drain();
+    expect_order("read after write, other address", FIRST_WP + 2, FIRST_RP1, 1);
+    push(FIRST_WP + 3, make_access(3, 9, 9, 1));
+    push(2, make_access(0, 9, 10, 0));
+    drain();
+    expect_order("read after column write, other address", FIRST_WP + 3, 2, 3);
+    push(FIRST_WP + 3, make_access(2, 9, 9, 1));
+    push(FIRST_RP1 + 1, make_access(2, 9, 9, 2));
+    drain();
+    expect_order("row read beside row write, same address", FIRST_WP + 3, FIRST_RP1 + 1, 0);
+
+    // copy engine pattern: window reads and writes alternate on all banks
+    for (int r = 0; r < REQUESTERS; r++) begin
+      grant_gap[r] = 0;
+    end
+    gap_from = cycle;
+    for (int n = 0; n < 32; n++) begin
+      push(2, make_access(0, n % 8, 12 + n / 8, 0));
+      push(FIRST_WP + 2, make_access(0, 8 + n % 8, 12 + n / 8, 0));
+    end
+    copy_start = cycle;
+    drain();
+    if (grant_gap[2] != 2 || grant_gap[FIRST_WP + 2] != 2) begin
+      fail($sformatf("copy pattern: longest gaps between grants %0d (reads) and %0d (writes), expected 2",
+                     grant_gap[2], grant_gap[FIRST_WP + 2]));
+    end
+    $display("copy pattern: 32 windows moved, last write granted %0d cycles after the start",
+             grant_cycle[FIRST_WP + 2] - copy_start);
+
+    // reset in mid-write
+    for (int k = 0; k < 8; k++) begin
+      reset_during_write(k % 4, k >= 4);
+    end
 
     // random traffic in load profiles
     for (int phase = 0; phase < 6; phase++) begin
@@ -821,10 +1050,14 @@ module tb_mxu_cache;
     $display("cycles %0d, reads checked %0d, writes %0d, back-to-back column pairs %0d",
              cycle, reads_checked, writes_done, column_pairs);
     for (int p = 0; p < 3; p++) begin
-      $display("port %0d: grants by order %0d %0d %0d %0d, denied cycles %0d, waits of 1 to 5 cycles %0d %0d %0d %0d %0d",
+      string waits;
+      waits = "";
+      for (int w = 1; w < 13; w++) begin
+        waits = {waits, $sformatf(" %0d", wait_histogram[p][w])};
+      end
+      $display("port %0d: grants by order %0d %0d %0d %0d, denied cycles %0d, longest wait %0d, waits of 1 to 12 cycles%s",
                p, order_count[p][0], order_count[p][1], order_count[p][2], order_count[p][3],
-               denied_cycles[p], wait_histogram[p][1], wait_histogram[p][2], wait_histogram[p][3],
-               wait_histogram[p][4], wait_histogram[p][5]);
+               denied_cycles[p], max_port_wait[p], waits);
     end
     for (int r = 0; r < REQUESTERS; r++) begin
       $display("requester %0d: longest wait %0d (limit %0d)", r, max_wait[r], requester_bound(r));

@@ -18,7 +18,9 @@ routing and rtl fail, each miss stands in `signoff/pending` with its
 figure, and the verdict is SIGNOFF OPEN. RTL and outline are frozen at commit 3daa481 (178.752 x 149.310 um).
 Synthesis was changed after the freeze so that every register keeps its RTL
 partner for the equivalence proof (run 05), and the read adapters were given
-placement regions (run 06). Each figure below names its run, and
+placement regions (run 06). Because of the routed setup miss of run 07, the
+cache write port was then given two register stages at the bank side. That
+RTL has been synthesized but not yet placed or routed. Each figure below names its run, and
 `runs/README.rst` lists the runs.
 
 | Target | Specification | Measured | Source |
@@ -27,7 +29,7 @@ placement regions (run 06). Each figure below names its run, and
 | Hold at FF and SS | slack >= 0 | -5.2 ps (FF), -4.1 ps (SS) after routing, extracted | run 07 |
 | Ring clock | 50 MHz, asynchronous | not reported apart from the core clock; in shift mode `ring_rst_n` misses by 3.29 ns, a constraint gap | run 07 |
 | Lanes | 2 to 4 | 2 | run 01 |
-| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,202 (16,404 at two lanes) | top-level bench |
+| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,212 (16,404 at two lanes) | top-level bench |
 | Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | top-level bench |
 | Placed cells | about 50,000 | 62,081 standard cells, taps left out; 49,147 logic cells by sign-off's count | run 07 |
 | Outline | about 1.2:1 | 1.197:1, 178.752 x 149.310 um | run 03 |
@@ -65,7 +67,7 @@ Rumur (Debian package `rumur`), which it installs when it is missing.
 | `make unit` | unit benches of the RTL blocks |
 | `make bench` | the top-level bench runs under Verilator |
 | `make cases` | regenerate the bench vectors from the reference model |
-| `make model` | Murphi models of the dispatcher (outside CI, about five minutes) |
+| `make model` | Murphi models of the dispatcher and the search for the arbiter's longest waits (outside CI, about fifteen minutes) |
 | `make synth floorplan place` | front end of the flow |
 | `make cts route finish` | back end of the flow to GDS |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC |
