@@ -475,8 +475,9 @@ rounded quotient, and writes the window before reading the next one.
 COPY reads windows in window order and writes them in window order;
 TRANSPOSE reads in transposed order and writes to the transposed window
 position. Reads are requested on even cycles and writes on odd cycles. A
-window read at edge 2n is registered at edge 2n + 5 and written at edge
-2n + 7, so three windows are in flight and one window moves every two cycles.
+window read at edge 2n is registered at edge 2n + 5, requested for writing
+in the same cycle and written into the SRAM at edge 2n + 9, so three windows
+are in the engine and one window moves every two cycles.
 The engine keeps a 3-window buffer and a credit: a read is requested only when
 a buffer entry is free, so a denied write stalls new reads and loses nothing.
 FILL and IDENTITY write one window every two cycles with no reads.
