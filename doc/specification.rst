@@ -843,10 +843,11 @@ in which the instruction is accepted to the rise of ``irq``. The
 specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
 ``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
 
-Sign-off runs mutants on the RTL with this testbench. Four mutants survive
-(sign-off 1.6d, RTL of commit 3daa481). Each was reproduced as an edit of an
-RTL copy and run against the unit benches (``make unit``), and the three that
-are argued equivalent were also given to an equivalence proof
+Sign-off runs mutants on the RTL with this testbench. Its mutants check on
+the RTL of commit 0432c90 (sign-off 1.6d) caught 29 of the 30 drawn mutants
+and 19 of the 20 drawn in control logic, and two mutants survive. Each was
+reproduced as an edit of an RTL copy and run against the unit benches
+(``make unit``), and both were also given to an equivalence proof
 (``make equivalence``). The proof builds a miter of the RTL and the mutant,
 models every clock gate and latch, starts every register at zero, holds
 ``test_enable`` low and runs abc pdr. It reports a mutant as equivalent only
@@ -859,11 +860,6 @@ difference. The results are given in the table below.
 
    * - Mutant
      - Result
-   * - ``mxu_divider`` ``b_waiting`` reset value inverted
-     - Not proven. The flag is read only in the fetch state, and both ways
-       into that state set it, so its value after reset should never reach
-       an output. The proof of the whole divider was stopped undecided after
-       20 minutes, so this stays an argument.
    * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
      - Proven for the bus contract. ``valid`` is the same in every cycle, and
        while it is high ``data`` is the same in slots 0 to 3, and in all 16
@@ -872,12 +868,6 @@ difference. The results are given in the table below.
        in the capture registers, and the mutant then loads them onto
        ``data``. The mutant is equivalent at the block outputs only if no
        unit uses ``rd_data`` outside ``rd_valid``, which has not been proven.
-   * - ``mxu_lane_ctrl`` ``sources_released`` stuck at 1
-     - Killed by the lane unit bench. Every one of its 12 runs fails because
-       an instruction ends with no ``release_src`` pulse. The top-level
-       testbench still misses it, because the writer of a product source
-       only waits longer and reads the same data. No top-level run yet times
-       such a writer against the product's completion.
    * - ``mxu_lane_ctrl`` ``step_k[0]`` inverted
      - Not proven, argued equivalent. The inverted bit also feeds the hold
        path of ``step_k``, so the stored bit flips in every cycle that does

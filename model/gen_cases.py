@@ -111,6 +111,25 @@ def matrix_value(generator):
     return random_normal(generator, 120, 130)
 
 
+def product_tie(generator, a, exponent_sum):
+    """b and c for which a x b + c is a tie that rounds up, with c of the other sign.
+
+    c has the weight of the product's LSB and a set bit in its lowest four
+    places, so no addend bit falls below the product, yet a sticky bit raised
+    for the addend there would turn the tie downwards.
+    """
+    while True:
+        b = ((generator.getrandbits(1) << 31) | ((exponent_sum - ((a >> 23) & 0xFF)) << 23)
+             | generator.getrandbits(23))
+        product = ((1 << 23) | (a & 0x7FFFFF)) * ((1 << 23) | (b & 0x7FFFFF))
+        half = 1 << (product.bit_length() - 25)
+        addend = (product - 3 * half) % (4 * half)
+        if ((1 << 23) <= addend < (1 << 24) and addend & 0xF
+                and (product - addend).bit_length() == product.bit_length()):
+            sign = 1 ^ ((a ^ b) >> 31)
+            return b, (sign << 31) | ((exponent_sum - 150) << 23) | (addend & 0x7FFFFF)
+
+
 # ============================================================================
 # Run builder
 # ============================================================================
@@ -340,6 +359,15 @@ class Run:
         self.step(STEP_READ_SPAN, b=minimum)
         self.estimate += 2000
 
+    def early_writer(self, word, load):
+        """Issue a flagged instruction and a LOAD into one of its sources; the LOAD's first R beat precedes irq."""
+        self.drain()
+        self.ack()
+        self.instr(word | (1 << 59), measure=1)
+        self.instr(load)
+        self.step(STEP_READ_SPAN, b=1)
+        self.estimate += 2000
+
     def capability(self):
         self.step(STEP_CAPABILITY)
 
@@ -564,6 +592,17 @@ def run_arith(run):
     run.instr(compute_word(MATMAC, width=1, height=6, depth=5, d=(15, 10), a=(3, 1), b=(13, 2)))
     run.instr(compute_word(MATMUL, irq=1, width=4, height=1, depth=8, d=(11, 11), a=(0, 7), b=(12, 0)))
     store_region(run, 0xE0000, 0, 8, 16, 8)
+
+    # exact ties in accumulate
+    # A is diagonal, so element (i, j) is A(i, i) x B(i, j) + C(i, j). The
+    # exponent sums of the products take eight consecutive values.
+    diagonal = [random_normal(generator, 122, 132) for _ in range(8)]
+    ties = [[product_tie(generator, diagonal[i], 250 + (i + j) % 8) for j in range(8)] for i in range(8)]
+    load_matrix(run, 0xF0000, 0, 0, 2, 2, values=lambda k, i: diagonal[i] if k == i else 0)
+    load_matrix(run, 0xF2000, 2, 0, 2, 2, values=lambda j, i: ties[i][j][0])
+    load_matrix(run, 0xF4000, 4, 0, 2, 2, values=lambda j, i: ties[i][j][1])
+    run.instr(compute_word(MATMAC, width=2, height=2, depth=2, d=(4, 0), a=(0, 0), b=(2, 0)))
+    store_region(run, 0xF8000, 4, 0, 2, 2)
     run.finish()
 
 
@@ -865,6 +904,12 @@ def run_dma_order(run):
     for word in sources:
         assert Decoded(word).legal()
         run.instr(word)
+
+    # A writer of a product source issues at the source release, which comes
+    # with the last source read. Its data must therefore arrive while the
+    # product still computes and writes its last window.
+    run.early_writer(compute_word(MATMUL, width=2, height=2, depth=2, d=(8, 8), a=(0, 0), b=(4, 0)),
+                     dma_word(LOAD, run.address(0xC0000), pitch=4, x=1, y=1, width=1, height=1))
     run.store_cache(0xE0000)
     run.finish()
 

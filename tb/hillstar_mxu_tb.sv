@@ -446,7 +446,9 @@ module hillstar_mxu_tb;
 
   // The measured LOAD cannot complete sooner than its cache writes allow after
   // its first R beat, because a write waits a cycle after a write granted on
-  // one of its banks.
+  // one of its banks. A measured product is followed instead by a LOAD into
+  // one of its sources, which issues at the source release, so the first R
+  // beat is that LOAD's and comes before the product's irq.
   task automatic do_read_span();
     longint start;
     longint first_beat;
@@ -459,10 +461,12 @@ module hillstar_mxu_tb;
     first_beat = cycle;
     wait (irq_rise_cycle > start);
     cycles = irq_rise_cycle - first_beat;
-    $display("instruction %0d: %0d cycles from its first R beat to irq, at least %0d expected",
+    $display("instruction %0d: %0d cycles from the first R beat after its acceptance to irq, at least %0d expected",
              measured_index, cycles, step_b);
-    if (cycles < step_b)
-      fail($sformatf("instruction %0d completed %0d cycles after its first R beat, below %0d",
+
+    // negative when irq rose before the beat, so compared signed
+    if (cycles < longint'(step_b))
+      fail($sformatf("instruction %0d completed %0d cycles after the first R beat, below %0d",
                      measured_index, cycles, step_b));
   endtask
 
