@@ -946,8 +946,12 @@ the shift. The banks are not in the chains and are not tested through them.
 8. Status of these notes
 ========================
 
-The figures in these notes come from run 03, which placed the frozen netlist
-and built its clock tree, and from the files listed below.
+The figures in these notes come from the routed layout of run 07 and from
+the files listed below. Since run 07 the cache write port has two register
+stages at the bank side (Hillstar-MXU Specification, section 3.3), which adds
+about 550 flip-flops and changes no pin, no supply and no port budget. That
+netlist (run 11) has reached global routing; the views, chains and power
+figures below are to be taken again from its routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -956,27 +960,24 @@ and built its clock tree, and from the files listed below.
    * - Figures
      - Source
      - Standing
-   * - Outline, core, cell area, utilization, reserved track count
-     - Run 03, ``build/flow/floorplan.rpt``
+   * - Outline, core, reserved track count
+     - ``build/flow/floorplan.rpt`` of run 03
      - Frozen with the RTL at commit 3daa481.
    * - Bank positions and orientations, pin layers and positions, supply
-       straps, M7 grid straps, M7 obstructions on the reserved tracks
-     - Run 03, ``build/flow/place.odb``, read with odb, and the same in
-       ``build/flow/4_cts.odb``
-     - From the placed database. Not yet routed.
+       straps, M7 obstructions on the reserved tracks
+     - Run 07, ``final.odb``, read with odb
+     - From the routed layout; the floorplan of run 11 is the same.
    * - Flip-flop count, scan chain lengths, lockup latch position
-     - Run 03, ``build/flow/scan_replace.rpt`` and
-       ``build/flow/scan_chains.rpt``, and the chains traced from
-       ``scan_in`` to ``scan_out`` in ``build/flow/place.odb`` and
-       ``build/flow/4_cts.odb``
-     - From the database. The reports and both databases agree.
+     - Run 07, ``scan_chains.rpt`` and the chains traced in the final
+       netlist by ``scripts/scan_shift_sim.py``
+     - From the routed layout. Run 11 adds about 550 flip-flops to the
+       chains.
    * - M7 obstruction strips of the abstract
-     - ``build/views/hillstar_mxu.lef`` of run 07, read by
-       ``scripts/check_layout.py``
+     - ``hillstar_mxu.lef`` of run 07, read by ``scripts/check_layout.py``
      - From the routed layout.
    * - Views, corners, clock arrivals of the stand-alone constraints,
        read-back slack
-     - Run 07, ``make views`` and ``make views-check`` (section 1.2 and
+     - Run 07, ``make views`` and ``make views-check`` (sections 1.2 and
        1.3)
      - From the routed layout. The Liberty check and the shift hold at SS
        miss.
@@ -984,19 +985,15 @@ and built its clock tree, and from the files listed below.
      - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand
      - Constraints.
-   * - IR budget, power
-     - Hillstar-MXU Specification, section 10
-     - Estimate. Sign-off of run 07 gives 55.1 mW and a static drop of
-       1.67%, with the bank power taken from the abstract model.
+   * - Power and static IR drop
+     - Sign-off of run 07: 55.1 mW at the sustained workload (the top-level
+       bench's workload run), 1.67% (11.7 mV) static drop
+     - Bank power is taken from the abstract model and is an estimate.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
 
-The latest stage of run 03 is the clock tree (``build/flow/4_cts.odb``).
-After repair its worst setup slack at the slow corner is 8.6 ps and its worst
-hold slack at the fast corner 4.8 ps (run 03,
-``build/backend/reports/4_cts_slack.txt``). Both rest on placement
-parasitics and are estimates. Routing, finishing, extraction and the full
-sign-off have not run on the frozen outline. The hand-off views, the clock
-insertion delay, the extracted timing, the IR drop and the layout checks of
-sign-off are therefore open.
+The block is not signed off. Run 07's sign-off gave SIGNOFF OPEN, with setup
+missing by 110.9 ps at SS on the write path that the new register stages
+address, hold by 5.2 ps at FF, slew and clock slew over their limits, and
+one M2 spacing marker at bank 4 (``signoff/pending``).
