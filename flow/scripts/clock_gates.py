@@ -9,30 +9,33 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flow_settings
-from placement_groups import centre, position, slices
+from placement_groups import centre, compact, position
 
 build = os.environ["FLOW_BUILD"]
 settings = flow_settings.read()
 gate_sinks = int(settings["CLOCK_GATE_SINKS"])
+gate_span = flow_settings.number(settings, "CLOCK_GATE_SPAN_UM")
 
 tech = Tech()
 design = Design(tech)
 design.readDb(f"{build}/trees.odb")
 block = design.getBlock()
 
-# A gate in front of hundreds of flip-flops hangs a subtree of its own below
-# the gate, which the tree builder balances only coarsely against free leaves.
-# Each gate is copied so that every copy drives one leaf group, placed at the
-# group's centre, and the tree builder sees gates as ordinary leaf sinks.
+# A gate in front of hundreds of flip-flops, or of a few spread far apart,
+# hangs a subtree of its own below the gate, which the tree builder balances
+# only coarsely against free leaves. Each gate is copied so that every copy
+# drives one compact leaf group, placed at the group's centre, and the tree
+# builder sees gates as ordinary leaf sinks.
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
 
 report = []
 for gate in gates:
     gated = gate.findITerm("GCLK").getNet()
     sinks = [iterm for iterm in gated.getITerms() if iterm.isInputSignal()]
-    if len(sinks) <= gate_sinks:
+    span = round(gate_span * block.getDbUnitsPerMicron())
+    groups = compact([(iterm, position(iterm)) for iterm in sinks], gate_sinks, span)
+    if len(groups) == 1:
         continue
-    groups = slices([(iterm, position(iterm)) for iterm in sinks], gate_sinks)
     inputs = {pin: gate.findITerm(pin).getNet() for pin in ("CLK", "ENA", "SE")}
 
     x, y = centre(groups[0])
@@ -57,5 +60,5 @@ design.evalTclString("global_connect")
 design.writeDb(f"{build}/gates.odb")
 with open(f"{build}/clock_gates.rpt", "w") as listing:
     listing.write("\n".join(report) + "\n")
-print(f"{len(report)} of {len(gates)} clock gates split, at most {gate_sinks} sinks each")
+print(f"{len(report)} of {len(gates)} clock gates split, at most {gate_sinks} sinks within {gate_span} um each")
 print("\n".join(report))

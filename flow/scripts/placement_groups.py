@@ -29,3 +29,18 @@ def centre(group):
     x = sum(point[0] for _, point in group) // len(group)
     y = sum(point[1] for _, point in group) // len(group)
     return x, y
+
+
+def compact(items, group_size, span):
+    """Groups of at most group_size whose bounding box has a half perimeter of
+    at most span, by halving the longer side until both hold."""
+    xs = [point[0] for _, point in items]
+    ys = [point[1] for _, point in items]
+    width = max(xs) - min(xs)
+    height = max(ys) - min(ys)
+    if len(items) <= group_size and width + height <= span or len(items) == 1:
+        return [items]
+    axis = 0 if width >= height else 1
+    ordered = sorted(items, key=lambda item: item[1][axis])
+    half = len(ordered) // 2
+    return compact(ordered[:half], group_size, span) + compact(ordered[half:], group_size, span)
