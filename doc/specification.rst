@@ -810,8 +810,8 @@ A read requester drives the signals below, registered in the unit.
 A write requester drives ``wr_req``, ``wr_order``, ``wr_wx``, ``wr_wy``,
 ``wr_line`` and ``wr_data[511:0]`` (the slots in the order of ``wr_order``)
 and receives ``wr_gnt``, with the same rules. ``ORDER_TRANSPOSED`` is written
-as ``ORDER_WINDOW``. The write reaches the SRAM four edges after the edge that
-takes it, and every read granted in a later cycle returns its data. A
+as ``ORDER_WINDOW``. A write granted in cycle 0 reaches the SRAM at edge 4
+(section 3.3), and every read granted in a later cycle returns its data. A
 requester may hold a request for any number of cycles and may change it only
 after it is granted.
 

@@ -13,7 +13,7 @@ unit-divider:
 	$(MAKE) -C tests/unit/divider test negative
 
 unit-cache:
-	$(MAKE) -C tests/unit/cache test
+	$(MAKE) -C tests/unit/cache test write
 
 unit-dma:
 	tests/unit/dma/run.sh 1 2

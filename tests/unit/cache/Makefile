@@ -22,15 +22,19 @@ RTL     := $(REPO)/rtl/mxu_pkg.sv \
            $(REPO)/rtl/mxu_cache.sv
 BENCH   := tb_mxu_cache.sv
 BINARY  := $(BUILD)/obj/Vtb_mxu_cache
+WRITE_BENCH  := tb_mxu_cache_write.sv
+WRITE_BINARY := $(BUILD)/write/Vtb_mxu_cache_write
 
 VERILATOR_FLAGS := --binary --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-                   --top-module tb_mxu_cache --build-jobs $(JOBS) --threads 1 \
-                   bench.vlt
+                   --build-jobs $(JOBS) --threads 1 bench.vlt
 
-.PHONY: test lint mutants clean
+.PHONY: test write lint mutants write-mutants clean
 
 test: $(BINARY)
 	$(BINARY) +seed=$(SEED) +cycles=$(CYCLES)
+
+write: $(WRITE_BINARY)
+	$(WRITE_BINARY) +seed=$(SEED)
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module mxu_cache bench.vlt $(RTL) $(SRAM)
@@ -39,10 +43,19 @@ lint:
 mutants:
 	$(PYTHON) run_mutants.py $(BUILD)/mutants --jobs $(JOBS)
 
+write-mutants:
+	$(PYTHON) run_mutants.py $(BUILD)/write_mutants --jobs $(JOBS) --bench tb_mxu_cache_write
+
 $(BINARY): $(RTL) $(BENCH) bench.vlt
 	@test -f $(SRAM) || { echo "FAIL: $(SRAM) not found (FLOW_HOME)"; exit 1; }
 	mkdir -p $(BUILD)/obj
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj $(RTL) $(SRAM) $(BENCH)
+	verilator $(VERILATOR_FLAGS) --top-module tb_mxu_cache -Mdir $(BUILD)/obj $(RTL) $(SRAM) $(BENCH)
+
+$(WRITE_BINARY): $(RTL) $(WRITE_BENCH) bench.vlt
+	@test -f $(SRAM) || { echo "FAIL: $(SRAM) not found (FLOW_HOME)"; exit 1; }
+	mkdir -p $(BUILD)/write
+	verilator $(VERILATOR_FLAGS) --top-module tb_mxu_cache_write -Mdir $(BUILD)/write \
+	    $(RTL) $(SRAM) $(WRITE_BENCH)
 
 clean:
 	rm -rf $(BUILD)

@@ -114,6 +114,7 @@ def main():
     parser.add_argument("build")
     parser.add_argument("--only", default="")
     parser.add_argument("--jobs", default="2")
+    parser.add_argument("--bench", default="tb_mxu_cache")
     args = parser.parse_args()
 
     sram = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/fakeram_256x64.v")
@@ -143,16 +144,16 @@ def main():
 
         build = subprocess.run(
             ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "--top-module", "tb_mxu_cache", "--build-jobs", args.jobs, "--threads", "1",
+             "--top-module", args.bench, "--build-jobs", args.jobs, "--threads", "1",
              "-Mdir", os.path.join(folder, "obj"), os.path.join(HERE, "bench.vlt")]
-            + files + [sram, os.path.join(HERE, "tb_mxu_cache.sv")],
+            + files + [sram, os.path.join(HERE, args.bench + ".sv")],
             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if build.returncode != 0:
             print(build.stdout[-3000:])
             print("FAIL: mutant %s does not build" % name)
             return 1
 
-        run = subprocess.run([os.path.join(folder, "obj", "Vtb_mxu_cache"), "+seed=1", "+show_errors=1000"],
+        run = subprocess.run([os.path.join(folder, "obj", "V" + args.bench), "+seed=1", "+show_errors=1000"],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                              timeout=300)
         lines = run.stdout.splitlines()
