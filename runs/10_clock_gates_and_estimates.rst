@@ -136,8 +136,10 @@ the stage's own count.
 ===================
 
 Detailed routing started from the zero-overflow global route with 6
-threads. The violation count after each pass, from
-``build/backendF/logs/5_route.log``:
+threads and ended with no violation after 12 passes, in 3 h 46 min beside
+other runs (``build/backendF/logs/5_route.log``). The violation count after
+each pass is compared with run 07, which started from 643 overflowing tiles
+with 15 threads and ended with one violation after 64 passes.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +147,7 @@ threads. The violation count after each pass, from
 
    * - Pass
      - Run 10
-     - Run 07 (15 threads)
+     - Run 07
    * - 0
      - 47,805
      - 41,996
@@ -155,10 +157,28 @@ threads. The violation count after each pass, from
    * - 2
      - 17,305
      - 12,156
+   * - 3
+     - 2,969
+     - 1,929
+   * - last
+     - 0 (pass 11)
+     - 1 (pass 63)
+
+Timing on OpenROAD's extraction of the routed layout
+(``build/backendF/reports/5_route_slack.txt``), before any repair on the
+routed database::
+
+    scene         setup_wns    setup_tns   hold_wns     hold_tns
+    slow               -5.7        -12.1       11.7          0.0
+    fast              349.9          0.0       -3.5         -7.1
+
+Run 07 had -110.9 ps of setup at this point. Global routing estimated
++36.1 ps with its 40 ps margin, so extraction came out 41.8 ps below the
+estimate, inside the 30 to 65 ps that run 08 measured after fitting. The
+margin covered the gap to within 6 ps on this netlist.
 
 6. Not Checked
 ==============
 
-The detailed routing of this run had not finished when this record was
-written; its extracted timing and the repair on the routed database were
-not run. No sign-off ran on this run's databases.
+The repair on the routed database, finishing and the sign-off were not run
+on this run's layout; its netlist is the one that run 11 replaces.

@@ -104,6 +104,22 @@ produce the figure.
      - -
      - -
      - -
+   * - 10
+     - detailed routing, extracted (run 05 netlist, new flow)
+     - -5.7
+     - -12.1
+     - -3.5
+     - 0
+     - 0
+     - 10,158
+   * - 11
+     - global routing (write port stages)
+     - 39.5
+     - 0.0
+     - 4.6
+     - 0
+     - -
+     - 10,653
 
 2. Run Records
 ==============
@@ -148,3 +164,11 @@ followed and the figures before and after.
      - ``09_rtl_proof_by_stage.rst``
      - RTL proof fails from the scan stitch on, which changes no function;
        listed as a fault of the sign-off command
+   * - 10
+     - ``10_clock_gates_and_estimates.rst``
+     - Split clock gates, fitted estimates and upper-layer capacity: no
+       overflow, no routing violation, -5.7 ps extracted
+   * - 11
+     - ``11_write_port_stages.rst``
+     - The write port's stages reach global routing with margin; gates
+       split by span as well as count

@@ -22,19 +22,20 @@ commit 3daa481 (178.752 x 149.310 um).
 Because of the routed setup miss of run 07 on the write path, the cache write
 port was given two register stages at the bank side after the freeze
 (specification, section 3.3). With that RTL, run 11 reached global routing
-with no overflow and +45.4 ps of setup slack at SS on estimates that carry a
+with no overflow and +39.5 ps of setup slack at SS on estimates that carry a
 40 ps margin for the gap to extraction (run 08); it has not been routed in
-detail yet. The back-end changes of runs 08 to 10 (fitted wire estimates,
+detail yet. The same flow on the old netlist routed with no violation from a
+global route without overflow and came to -5.7 ps extracted (run 10). The back-end changes of runs 08 to 10 (fitted wire estimates,
 clock gates split to one leaf each, more routing capacity above M4, repair
 margins, repair on the routed database in the default chain) are in the
 flow. Each figure below names its run, and `runs/README.rst` lists the runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | -110.9 ps after routing, extracted (246 endpoints, write path); new write port: +45.4 ps at global routing on estimates with a 40 ps margin | runs 07, 11 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | -110.9 ps after routing, extracted (246 endpoints, write path); new write port: +39.5 ps at global routing on estimates with a 40 ps margin | runs 07, 11 |
 | Hold at FF and SS | slack >= 0 | -5.2 ps (FF), -4.1 ps (SS) after routing, extracted | run 07 |
 | Ring clock | 50 MHz, asynchronous | no ring_clk path among the misses; the shift-mode reset paths met once the resets are held inactive by case analysis (probe on the layout) | run 07 |
-| Clock skew (budget of the specification, section 10.2) | at most 62.5 ps | 148.5 ps at SS after routing (run 07); 80.6 ps after the tree with split gates (run 11) | runs 07, 11 |
+| Clock skew (budget of the specification, section 10.2) | at most 62.5 ps | 148.5 ps at SS after routing (run 07); 80.5 ps after the tree and 89.8 ps at global routing with split gates (run 11) | runs 07, 11 |
 | Lanes | 2 to 4 | 2 | run 01 |
 | 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,212 (16,404 at two lanes) | top-level bench, new write port |
 | Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | top-level bench, new write port |
