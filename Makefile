@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 BUILD        ?= build
 CONFIG       := signoff/hillstar_mxu.toml
-THREADS      ?= 8
+THREADS      ?= 12
 
 export TMPDIR := /tmp
 

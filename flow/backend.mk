@@ -10,7 +10,7 @@ SIGNOFF_OUT   ?= build/signoff/full
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 PYTHON        ?= python3
-THREADS       ?= 8
+THREADS       ?= 12
 DESIGN_TOP    ?= hillstar_mxu
 
 # -----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 STA           ?= sta
 PYTHON        ?= python3
-THREADS       ?= 8
+THREADS       ?= 12
 DESIGN_TOP    ?= hillstar_mxu
 
 export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
