@@ -843,16 +843,36 @@ in which the instruction is accepted to the rise of ``irq``. The
 specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
 ``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
 
-Sign-off runs mutants on the RTL with this testbench. Its mutants check on
-the RTL of commit 0432c90 (sign-off 1.6d) caught 29 of the 30 drawn mutants
-and 19 of the 20 drawn in control logic, and two mutants survive. Each was
-reproduced as an edit of an RTL copy and run against the unit benches
-(``make unit``), and both were also given to an equivalence proof
-(``make equivalence``). The proof builds a miter of the RTL and the mutant,
-models every clock gate and latch, starts every register at zero, holds
-``test_enable`` low and runs abc pdr. It reports a mutant as equivalent only
-when the proof is complete, and each of its flows was seen to find a planted
-difference. The results are given in the table below.
+Sign-off runs mutants on the RTL with this testbench. Its mutants check on the
+RTL of commit ddb6095 (sign-off 1.6d,
+``signoff run signoff/hillstar_mxu.toml --only bench,mutants -j 3``, default
+build of 2 lanes) caught 29 of the 30 drawn mutants and 19 of the 20 drawn in
+control logic. Two mutants survive. Both were shown to change no output of the
+block, so no testbench case can catch them. Each was reproduced as an edit of
+an RTL copy and checked in three ways.
+
+The miter proof (``make equivalence``) builds a miter of the RTL and the
+mutant, models every clock gate and latch, starts every register at zero,
+holds ``test_enable`` low and runs abc pdr. Where it does not finish, the
+shadow proof is used instead. It models the mutated register beside the
+original in one RTL copy, driven by the same controls, and asserts that the
+mutant reads the original's value in every cycle in which the value is used.
+A proof counts only when it is complete, and each flow was seen to find a
+planted difference.
+
+The lockstep run (``make unit-lockstep``) runs the twelve testbench runs, and
+23 more core reset runs with seeds 2 to 24, with a copy of the block beside the
+design that carries both mutants and takes the same inputs. Every output of the
+two is compared at each falling edge of ``clk`` and of ``ring_clk``. The lane
+sequencer and the copy engine time their read returns with their own
+counters, and at every edge the run checks that they load ``rd_data`` exactly
+in the cycles of their ``rd_valid``. The divider and the DMA store load
+``rd_data`` under ``rd_valid`` itself. An early ``valid`` planted in the copy's
+read adapter is found by the output compare, and an early B return planted in
+its lane sequencer by the capture check. The run takes about 45 s with three
+threads and is part of ``make unit``.
+
+The results are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -860,20 +880,37 @@ difference. The results are given in the table below.
 
    * - Mutant
      - Result
-   * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
-     - Proven for the bus contract. ``valid`` is the same in every cycle, and
-       while it is high ``data`` is the same in slots 0 to 3, and in all 16
-       slots for window and transposed accesses. Outside ``valid`` the
-       mutant differs. A core reset that cuts off an access leaves its slots
-       in the capture registers, and the mutant then loads them onto
-       ``data``. The mutant is equivalent at the block outputs only if no
-       unit uses ``rd_data`` outside ``rd_valid``, which has not been proven.
    * - ``mxu_lane_ctrl`` ``step_k[0]`` inverted
-     - Not proven, argued equivalent. The inverted bit also feeds the hold
-       path of ``step_k``, so the stored bit flips in every cycle that does
-       not load the counter. A step has ``PHASES`` - 1 such cycles, which is
-       odd for 2 and for 4 lanes, so the value read at the end of every step
-       is the right one. All 12 lane unit runs pass with the mutant, with the
-       same cycle count for every instruction as the RTL. The proof of the
-       sequencer with its FMA lanes cut out did not finish within 30
-       minutes.
+     - Equivalent, proven by the shadow proof at 2 and at 4 lanes
+       (``make unit-equivalence``, at most 3 s each). The inverted bit also
+       feeds the hold path of ``step_k``, so the stored bit flips in every cycle
+       that does not load the counter. A step has exactly ``PHASES`` - 1
+       such cycles, which is odd for 2 and for 4 lanes, so at the end of
+       every step of an open tile the mutant reads the right value. A cycle
+       of ``issue_valid`` in mid-step adds a flip but closes the tile, and
+       the next tile loads zero. The proof covers resets, instructions, hold
+       steps and grants in any cycle. It fails as expected when the copy
+       has its hold flip removed, or has one cycle fewer per step. That
+       ``step_k`` is read only through ``k_next`` and the ``last_k``
+       compare, both used only when a step of an open tile ends, was taken
+       from the RTL and is not part of the proof. The miter proof of the
+       whole sequencer was still undecided after 30 minutes, and abc dprove
+       and scorr with pdr on its model were undecided after 10 minutes. The
+       lockstep run found no output difference at either lane count.
+   * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
+     - Equivalent at the block outputs. The miter proof
+       (``make unit-equivalence``, 54 s) shows that ``valid`` is the same in
+       every cycle, and that while it is high ``data`` is the same in slots
+       0 to 3, and in all 16 slots for window and transposed accesses.
+       Outside ``valid`` the mutant differs. A core reset seen at the edge
+       that would set ``owner_q3`` leaves the cut-off access in the capture
+       and mode registers, and the mutant loads it onto ``data``, where it
+       stays until the next access. No unit loads ``rd_data`` outside its
+       ``rd_valid``, so the difference reaches no output. In the lockstep
+       run the core reset cut off an access in 18 of 24 core reset runs at
+       2 lanes and in 12 of 24 at 4 lanes. ``rd_data`` then differed outside
+       ``rd_valid`` for about 434 cycles, and no output differed. With the
+       mutant left out of the copy, ``rd_data`` did not differ. The capture
+       check is a simulation check and is not proven. The copy carries the
+       mutant in both read adapters, and sign-off drew it in the RP0
+       adapter.

@@ -120,6 +120,14 @@ produce the figure.
      - 0
      - -
      - 10,653
+   * - 12
+     - sign-off of the routed layout (write port stages)
+     - 50.6
+     - 0.0
+     - -3.0
+     - 0
+     - 0
+     - 10,568
 
 2. Run Records
 ==============
@@ -172,3 +180,8 @@ followed and the figures before and after.
      - ``11_write_port_stages.rst``
      - The write port's stages reach global routing with margin; gates
        split by span as well as count
+   * - 12
+     - ``12_release_candidate.rst``
+     - Full flow and sign-off of the write port: setup, slew and routing
+       met; hold, clock slew and skew open; the routed-database repair
+       stops on pin access

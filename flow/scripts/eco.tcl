@@ -41,17 +41,34 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 lvt_only
 
-# Cells present before stay where they are unless resized.
+# Cells present before stay where they are unless resized. New and resized
+# cells keep one site from their neighbours, because an inserted cell that
+# abuts an untouched one can take the last access point of its pins.
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moving [$inst getName]
   }
 }
+# Names inside generate blocks carry escaped brackets in the database and
+# not in the timer, so cells are matched by their names without escapes.
+set by_name [dict create]
+foreach cell [get_cells *] { dict set by_name [string map {\\ {}} [get_full_name $cell]] $cell }
+set moving_cells {}
+foreach name $moving {
+  set plain [string map {\\ {}} $name]
+  if {![dict exists $by_name $plain]} { error "new or resized cell $name not found by name" }
+  lappend moving_cells [dict get $by_name $plain]
+}
+set_placement_padding -instances $moving_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $moving_cells -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Wires of every net on a new, resized or moved cell are rebuilt, and so are
@@ -110,10 +127,40 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# A pin that still has no access point stops the router (DRT-1231). The
+# wires of every net on that cell and on the cells beside it are rebuilt and
+# the route is run again, at most ECO_ROUTE_RETRIES times.
+set retries_left $::env(ECO_ROUTE_RETRIES)
+while 1 {
+  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+                                          -droute_end_iter 64 -verbose 1}} message]} break
+  set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] { set pin }]
+  if {![llength $pins] || $retries_left == 0} { error $message }
+  incr retries_left -1
+  global_route -start_incremental
+  foreach pin [lsort -unique $pins] {
+    set inst_name [regsub {/[^/]+$} $pin ""]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "no instance for pin $pin" }
+    set box  [$inst getBBox]
+    set reach [ord::microns_to_dbu 1.0]
+    set nets 0
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
+      }
+    }
+    puts "ECO route retry for $pin: wires of $nets nets rebuilt within 1 um"
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
 write_db $build/5_3_eco.odb
 

@@ -49,6 +49,43 @@ STEP_K_HOLD = [
      "      phase      <= phase + 3'd1;\n      step_k     <= step_k_seen;"),
 ]
 
+# The miter of the whole sequencer does not finish, so the mutant's step_k is
+# modelled beside the RTL's instead, from the RTL's own controls. step_k is
+# read only through k_next and k_next_last, both used only when a step of an
+# open tile ends, so agreement there keeps every other register equal.
+STEP_K_SHADOW_TEXT = """
+  // mutant step_k
+  logic [5:0] mutant_k;
+  logic [5:0] mutant_k_seen;
+  logic       k_read;
+
+  assign mutant_k_seen = mutant_k ^ 6'd1;
+  assign k_read        = rst_n & ~start & decide & mode_product & tile_continues;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mutant_k <= '0;
+    end else if (k_read) begin
+      mutant_k <= mutant_k_seen + 6'(step_real_end);
+    end else if (~start & decide & (step_open_tile | step_open_window)) begin
+      mutant_k <= '0;
+    end else begin
+      mutant_k <= mutant_k_seen;
+    end
+  end
+
+  always_comb begin
+    if (k_read) assert (mutant_k_seen == step_k);
+  end
+"""
+
+STEP_K_SHADOW = ("  assign done_status = STATUS_OK;\n",
+                 "  assign done_status = STATUS_OK;\n" + STEP_K_SHADOW_TEXT)
+SHADOW_HOLD_KEPT = ("      mutant_k <= mutant_k_seen;\n    end\n  end",
+                    "      mutant_k <= mutant_k;\n    end\n  end")
+SHADOW_STEP_SHORT = ("      phase_last <= phase == 3'(PHASES - 2);",
+                     "      phase_last <= phase == 3'(PHASES - 3);")
+
 # name, expected verdict, flow, RTL file, defines, edits
 MUTANTS = [
     ("divider_b_waiting_reset", "equivalent", "outputs", "mxu_divider.sv", [], [DIVIDER_RESET]),
@@ -58,6 +95,8 @@ MUTANTS = [
      STEP_K_READ + STEP_K_HOLD),
     ("lane4_step_k0_inverted", "equivalent", "lanes", "mxu_lane_ctrl.sv", ["MXU_LANES=4"],
      STEP_K_READ + STEP_K_HOLD),
+    ("lane2_step_k0_shadow", "equivalent", "shadow", "mxu_lane_ctrl.sv", ["MXU_LANES=2"], [STEP_K_SHADOW]),
+    ("lane4_step_k0_shadow", "equivalent", "shadow", "mxu_lane_ctrl.sv", ["MXU_LANES=4"], [STEP_K_SHADOW]),
 
     # each flow must find these
     ("divider_b_waiting_not_set", "differs", "outputs", "mxu_divider.sv", [],
@@ -68,6 +107,10 @@ MUTANTS = [
     ("lane2_product_negative_zero", "differs", "lanes", "mxu_lane_ctrl.sv", ["MXU_LANES=2"],
      [("assign addend = mode_accumulate ? c_value : FP_ZERO;",
        "assign addend = mode_accumulate ? c_value : FP_NEG_ZERO;")]),
+    ("lane2_step_k0_shadow_hold_kept", "differs", "shadow", "mxu_lane_ctrl.sv", ["MXU_LANES=2"],
+     [STEP_K_SHADOW, SHADOW_HOLD_KEPT]),
+    ("lane4_step_k0_shadow_step_short", "differs", "shadow", "mxu_lane_ctrl.sv", ["MXU_LANES=4"],
+     [STEP_K_SHADOW, SHADOW_STEP_SHORT]),
 ]
 
 # ============================================================================
@@ -87,6 +130,18 @@ def yosys_script(flow, defines):
             f"read_slang {define_flags} --top adapter_miter {support} gold.sv gate.sv "
             + os.path.join(HERE, "adapter_miter.sv"),
             "rename adapter_miter miter",
+            "setundef -zero -init",
+            "write_rtlil miter.il",
+        ]) + "\n"
+
+    # One RTL copy with the mutant modelled inside, FMA lanes cut out
+    if flow == "shadow":
+        return "\n".join([
+            f"read_slang {define_flags} --top gate_top {os.path.join(HERE, 'fma_cut.sv')} {support} gate.sv",
+            "rename gate_top miter",
+            "hierarchy -top miter",
+            "delete -port miter/test_enable",
+            "connect -set test_enable 1'b0",
             "setundef -zero -init",
             "write_rtlil miter.il",
         ]) + "\n"

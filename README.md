@@ -8,46 +8,48 @@ elementwise operations, an iterative divider, a copy and transpose engine and
 an AXI4 DMA engine with 128-bit data. The core runs at 800 MHz; configuration
 arrives on a 50 MHz register ring.
 
-![Routed layout of run 07, standard cells coloured by unit, banks dark grey](runs/images/07_units.png)
+![Routed layout of run 12, standard cells coloured by unit, banks dark grey](runs/images/12_units.png)
 
 ## Targets and results
 
 The block is not signed off. The last full sign-off ran on the routed layout
-of run 07 (commit 0f00013), before repair on the routed database, and gave
-SIGNOFF OPEN: slack, electrical, clocks, routing and rtl fail, and each miss
-stands in `signoff/pending` with its figure. The rtl miss is listed as a
-fault of the sign-off command (run 09). RTL and outline were frozen at
-commit 3daa481 (178.752 x 149.310 um).
+of run 12, built by `make signoff` from a clean checkout of commit ddb6095
+with 12 threads, and gave SIGNOFF OPEN with 24 checks passed once
+`signoff/pending` was brought up to date (`runs/signoff.csv`). Setup is met at every corner in both
+modes (+50.6 ps at SS), and routing, slew, capacitance, DRC, LVS and IR drop
+pass. Open are hold at FF (-3.0 ps on 7 endpoints), clock slew at TT on 8
+pins, clock skew at SS (the project's own check) and the RTL proof of the
+final netlist, which is listed as a fault of the sign-off command (runs 09
+and 12). Each stands in `signoff/pending` with its figure. That sign-off ran
+without the repair on the routed database, whose detailed routing stopped
+on a pin access error (run 12). The stage now rebuilds the wires around such
+a pin and routes again, which got past the error, but that database was not
+yet finished or signed off. The repair fixes the hold misses on its
+estimates.
 
-Because of the routed setup miss of run 07 on the write path, the cache write
-port was given two register stages at the bank side after the freeze
-(specification, section 3.3). With that RTL, run 11 reached global routing
-with no overflow and +39.5 ps of setup slack at SS on estimates that carry a
-40 ps margin for the gap to extraction (run 08); it has not been routed in
-detail yet. The same flow on the old netlist routed with no violation from a
-global route without overflow and came to -5.7 ps extracted (run 10). The back-end changes of runs 08 to 10 (fitted wire estimates,
-clock gates split to one leaf each, more routing capacity above M4, repair
-margins, repair on the routed database in the default chain) are in the
-flow. Each figure below names its run, and `runs/README.rst` lists the runs.
+The cache write port has two register stages at the bank side, added after
+the RTL freeze because of run 07's routed setup miss on the write path
+(specification, section 3.3). Each figure below names its run, and
+`runs/README.rst` lists the runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | -110.9 ps after routing, extracted (246 endpoints, write path); new write port: +39.5 ps at global routing on estimates with a 40 ps margin | runs 07, 11 |
-| Hold at FF and SS | slack >= 0 | -5.2 ps (FF), -4.1 ps (SS) after routing, extracted | run 07 |
-| Ring clock | 50 MHz, asynchronous | no ring_clk path among the misses; the shift-mode reset paths met once the resets are held inactive by case analysis (probe on the layout) | run 07 |
-| Clock skew (budget of the specification, section 10.2) | at most 62.5 ps | 148.5 ps at SS after routing (run 07); 80.5 ps after the tree and 89.8 ps at global routing with split gates (run 11) | runs 07, 11 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | +50.6 ps after routing, extracted, both modes | run 12 |
+| Hold at FF and SS | slack >= 0 | -3.0 ps at FF on 7 endpoints (bank 6 write enable), +11.2 ps at SS, after routing, extracted | run 12 |
+| Ring clock | 50 MHz, asynchronous | met in both modes; ring_clk skew 6.0 ps at SS | run 12 |
+| Clock skew (budget of the specification, section 10.2) | at most 62.5 ps | 91.4 ps at SS, 54.8 ps at FF, insertion 366.4 ps at SS, after routing | run 12 |
 | Lanes | 2 to 4 | 2 | run 01 |
-| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,212 (16,404 at two lanes) | top-level bench, new write port |
-| Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | top-level bench, new write port |
-| Placed cells | about 50,000 | 62,081 standard cells, taps left out; 49,147 logic cells by sign-off's count | run 07 |
+| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,202 (16,404 at two lanes) | sign-off `bench`, run 12 |
+| Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | sign-off `bench`, run 12 |
+| Placed cells | about 50,000 | 64,718 placed cells with taps; 49,479 logic cells by sign-off's count | run 12 |
 | Outline | about 1.2:1 | 1.197:1, 178.752 x 149.310 um | run 03 |
-| Starting utilization | 47% | 47.0%; 53.0% after routing and fill | runs 06, 07 |
-| SLVT share | at most 32% of cells | 0.4% (238 cells) | run 07 |
-| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, no shape on the 931 reserved tracks, abstract leaves them open | run 07, `make checks` |
-| Scan | eight chains, shift at 100 MHz | 8 chains of 1,573 to 1,574 flip-flops, shift simulation passes on the final netlist | run 07 |
-| Static IR drop | at most 2% per rail | 1.67% (11.7 mV), sign-off `ir` passes | run 07 |
-| DRC and LVS | no error class beyond a stock block's | `drc` passes (0 violations in 54 of 270 windows, 38,051 stock markers), `lvs` passes; `routing` finds 1 M2 spacing marker at bank 4 | run 07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; rtl, routing, slack, clocks and electrical open in `signoff/pending` | run 07 |
+| Starting utilization | 47% | 47.0%; 57.6% after routing | runs 06, 12 |
+| SLVT share | at most 32% of cells | 0.3% (215 cells) | run 12 |
+| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, no shape on the 931 reserved tracks, abstract leaves them open | run 12, `make checks` |
+| Scan | eight chains, shift at 100 MHz | 8 chains of 1,642 to 1,643 flip-flops, shift simulation passes on the final netlist | run 12 |
+| Static IR drop | at most 2% per rail | 1.70% (11.9 mV), sign-off `ir` passes | run 12 |
+| DRC and LVS | no error class beyond a stock block's | `drc` passes (0 violations in 54 of 270 windows, 40,932 stock markers), `lvs` and `routing` pass, 0 detailed-routing violations | run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; hold, clock slew and rtl open in `signoff/pending` | run 12 |
 
 ## Documents
 
