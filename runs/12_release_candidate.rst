@@ -61,7 +61,7 @@ now rebuilds the wires of every net within 1 um of such a pin and routes
 again, at most four times (``ECO_ROUTE_RETRIES``). In the third attempt
 the router stopped on the same pin, the stage rebuilt the wires of 55 nets
 within 1 um of it, and the second detailed route passed pin access and was
-in its fourth pass when this record was written. That routed and repaired
+still converging when this record was written (54 violations after pass 13, from 487 after pass 7). That routed and repaired
 database has not been finished or signed off, so the sign-off below ran on
 the routed database without the repair (``make signoff
 ROUTED_ODB=build/flow/5_route.odb``).
