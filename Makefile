@@ -73,5 +73,5 @@ signoff:
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(MAKE) -k views-check || status=1; \
 	exit $$status

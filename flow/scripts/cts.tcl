@@ -46,8 +46,10 @@ clock_tree_synthesis \
 # -----------------------------------------------------------------------------
 # Banks onto the register tree
 # -----------------------------------------------------------------------------
-# Each bank takes the leaf net, below its former clock net and through tree
-# buffers only, whose driver stands nearest its clock pin.
+# Each bank gets a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the register leaf driver nearest the pin. Hung on the leaf
+# itself, a bank pin up to 40 um away made that leaf the latest of the tree
+# and broke the clock slew limit on its registers.
 proc tree_leaves {net_name} {
   set block [ord::get_db_block]
   set pending [list [$block findNet $net_name]]
@@ -72,6 +74,8 @@ proc tree_leaves {net_name} {
   return $leaves
 }
 
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set bank_halo [ord::microns_to_dbu $::env(BANK_HALO_UM)]
 foreach entry $bank_clocks {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -83,17 +87,90 @@ foreach entry $bank_clocks {
       lassign [$driver getAvgXY] found x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best $driver
         set best_distance $distance
       }
     }
   }
   if {$best eq ""} { error "no register leaf below $net_name for [[$iterm getInst] getName]" }
 
-  $iterm connect $best
-  puts [format "%s/%s on %s, leaf driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set bank [[$iterm getInst] getName]
+  set suffix [string map {/ _} $bank]
+  set feed [[[$best getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $tree_master clkbuf_bank_$suffix]
+  set bank_net [odb::dbNet_create $block clknet_bank_$suffix]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $bank_net
+  $iterm connect $bank_net
+  $buffer setLocation [expr {$pin_x - $bank_halo - [[$buffer getMaster] getWidth]}] \
+    [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s, fed from %s, %.1f um from the leaf driver" $bank \
+    [[$iterm getMTerm] getName] [$bank_net getName] [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# -----------------------------------------------------------------------------
+# Register sinks above the common tree depth
+# -----------------------------------------------------------------------------
+# The tree builder left a few registers on an upper-level net, one buffer
+# level short of the rest and about 40 ps early at the slow corner. Each
+# such leaf gets buffers up to the common depth.
+proc tree_depth {net} {
+  global net_depth
+  set name [$net getName]
+  if {[info exists net_depth($name)]} { return $net_depth($name) }
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set depth [expr {[tree_depth [$input getNet]] + 1}]
+    }
+  }
+  set net_depth($name) $depth
+  return $depth
+}
+
+set register_sinks {}
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lappend register_sinks $iterm
+}
+set depth_count [dict create]
+foreach iterm $register_sinks {
+  dict incr depth_count [tree_depth [$iterm getNet]]
+}
+set common_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
+puts "Register sinks by tree depth: $depth_count, common depth $common_depth"
+
+set short_leaves [dict create]
+foreach iterm $register_sinks {
+  set depth [tree_depth [$iterm getNet]]
+  if {$depth < $common_depth} { dict lappend short_leaves [[$iterm getNet] getName] $iterm }
+}
+set added 0
+dict for {net_name sinks} $short_leaves {
+  set upper [$block findNet $net_name]
+  set missing [expr {$common_depth - [tree_depth $upper]}]
+  lassign [[lindex $sinks 0] getAvgXY] found sink_x sink_y
+  for {set level 0} {$level < $missing} {incr level} {
+    set buffer [odb::dbInst_create $block $tree_master clkbuf_level_[incr added]]
+    set lower [odb::dbNet_create $block clknet_level_$added]
+    $lower setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $lower
+    $buffer setLocation $sink_x $sink_y
+    $buffer setPlacementStatus PLACED
+    set upper $lower
+  }
+  foreach iterm $sinks { $iterm connect $upper }
+  puts "[llength $sinks] registers on $net_name moved down $missing levels"
+}
+global_connect
 
 # -----------------------------------------------------------------------------
 # Constraints against the built tree

@@ -33,11 +33,18 @@ remove_fillers
 set_global_routing_layer_adjustment M2-M4 $::env(GRT_ADJUSTMENT)
 set_global_routing_layer_adjustment M5-M7 $::env(GRT_UPPER_ADJUSTMENT)
 global_route -start_incremental
-repair_electrical
+
+# The parasitics are extracted from routed wires here, so the margins that
+# cover the estimate gap before routing are left out. With them, run 12's
+# repair buffered 168 nets that sign-off passes, and the larger patch
+# slowed the second detailed route.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT) -cap_margin $::env(ECO_CAP_MARGIN_PERCENT)
+set_case_analysis 0 [get_ports test_mode]
 allow_slvt
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 lvt_only
 
