@@ -40,7 +40,7 @@ ROUTE_WITH_OVERFLOW  ?= 0
 # The default chain finishes the database repaired on its routed parasitics.
 ROUTED_ODB              ?= $(FLOW_BUILD)/5_3_eco.odb
 ECO_SPEF_DIR            ?=
-ECO_NEIGHBOUR_UM        ?= 0.3
+ECO_NEIGHBOUR_UM        ?= 0
 ECO_ROUTE_RETRIES       ?= 4
 ECO_SLEW_MARGIN_PERCENT ?= 0
 ECO_CAP_MARGIN_PERCENT  ?= 0

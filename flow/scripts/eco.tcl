@@ -137,10 +137,12 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # A pin that still has no access point stops the router (DRT-1231). The
 # wires of every net on that cell and on the cells beside it are rebuilt and
 # the route is run again, at most ECO_ROUTE_RETRIES times.
+# tee runs its command without substitution, so the command is built first.
+set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+                     -droute_end_iter 64 -verbose 1]
 set retries_left $::env(ECO_ROUTE_RETRIES)
 while 1 {
-  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-                                          -droute_end_iter 64 -verbose 1}} message]} break
+  if {![catch {tee -variable route_log $route_command} message]} break
   set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] { set pin }]
   if {![llength $pins] || $retries_left == 0} { error $message }
   incr retries_left -1
