@@ -716,10 +716,18 @@ arrival of ``clk`` over all register clock pins, the banks aside, as
 Every clock gate drives one leaf of the tree. The flow copies a gate that
 has more than 24 flip-flops behind it, one copy for each group of up to 24
 flip-flops, placed at the group's centre, and the tree builder balances the
-levels of gated and free branches. Each bank's clock pin hangs on the
-register leaf whose driver stands nearest the pin, so a bank is clocked with
-the registers around it, later by the wire from that driver to the pin.
-Hold at the banks' inputs is repaired against that arrival.
+levels of gated and free branches. A register that the tree builder leaves
+on an upper-level net, one buffer short of the common depth, gets the
+missing buffers after the tree is built.
+
+Each bank has a leaf buffer of its own beside its clock pin. The buffer is
+fed from the net that feeds the register leaf driver nearest the pin, so a
+bank is clocked at the depth of the registers, later by the wire from that
+net to the pin. At the clock tree stage of run 13 this put the banks 3 to
+34 ps after the mean register arrival at SS. Hold at the banks' inputs is
+repaired against that arrival. Hung directly on a register leaf, as before
+run 13, a bank pin up to 40 um from the leaf made that leaf the latest of
+the tree and broke the clock slew limit on its registers (run 12).
 
 10.3 Power
 ----------

@@ -185,3 +185,7 @@ followed and the figures before and after.
      - Full flow and sign-off of the write port: setup, slew and routing
        met; hold, clock slew and skew open; the routed-database repair
        stops on pin access
+   * - 13
+     - ``13_release.rst``
+     - Banks on leaf buffers of their own; repair stage without pre-route
+       margins; release run of version 1.0
