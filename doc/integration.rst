@@ -3,11 +3,11 @@ Hillstar-MXU Integration Notes
 ==========================================
 
 Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
-``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 12,590 scan
-flip-flops, runs on ``clk`` at 800 MHz and on ``ring_clk`` at 50 MHz, and
-meets the SoC at an instruction port, an AXI4 manager port, an interrupt, the
-configuration ring and eight scan chains. The function of each port is
-specified in the Hillstar-MXU Interface Specification.
+``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 13,143 scan
+flip-flops (run 13), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
+50 MHz, and meets the SoC at an instruction port, an AXI4 manager port, an
+interrupt, the configuration ring and eight scan chains. The function of
+each port is specified in the Hillstar-MXU Interface Specification.
 
 1. Macro outline and views
 ==========================
@@ -25,11 +25,14 @@ stage no longer recomputes it from the netlist. It was derived from the cell
 area of that netlist with scan flip-flops (8,618.7 um2) as the Hillstar-MXU
 Specification, section 9.1, describes, and gives a starting utilization of
 46.9% (run 03, ``build/flow/floorplan.rpt``). A SoC floorplan can plan with
-this size. The outline has been routed (run 07), and the views of section 1.2
-come from that layout. It is not signed off yet.
+this size. Run 13, the release run, routed the same outline and floorplan,
+and the views of section 1.2 come from that layout. The block is not signed
+off yet (section 8).
 
-The banks are placed as listed below (run 03, ``build/flow/place.odb``). Each
-position is the lower-left corner of the bank's 16.720 x 42.000 um abstract.
+The banks are placed as listed below (run 03, ``build/flow/place.odb``), and
+the routed layout of run 13 (``build/flow/final.odb``) holds them at the same
+positions and orientations. Each position is the lower-left corner of the
+bank's 16.720 x 42.000 um abstract.
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +87,13 @@ position is the lower-left corner of the bank's 16.720 x 42.000 um abstract.
 1.2 Views
 ---------
 
-The hand-off views are written by ``make views`` from the routed layout of
-run 07 (``build/flow/final.odb``, before repair on the routed database) into
-the directory ``build/views``. They are built files that are not kept in the
-repository. That layout misses setup and the slew limits (see the
-Hillstar-MXU README), so its timing views are not for sign-off at the SoC
-level. The rules are in ``flow/views.mk``, which the top-level Makefile
-includes. The views are listed below.
+The hand-off views are written by ``make views`` from the routed layout of run
+13 after the repair on the routed database (``build/flow/final.odb``) into the
+directory ``build/views``. They are built files that are not kept in the
+repository. That layout misses hold at FF by 2.5 ps in its sign-off (section
+8), so its timing views are not for sign-off at the SoC level. The rules are
+in ``flow/views.mk``, which the top-level Makefile includes. The views are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +151,10 @@ lies inside the arcs.
 The kit's extraction rules (``rcx_patterns.rules``) hold a single RC corner,
 one density model. Sign-off extracts the layout once with the same rules and
 times SS, FF and TT on that one result. One SPEF therefore serves both
-corners. It is the extraction of the SS session, and its values equal those
-of the sign-off extraction of run 07, from which it differs only in the
-hierarchy divider of its names.
+corners. It is the extraction of the SS session. In run 07 its values
+equalled those of the sign-off extraction, from which it differed only in the
+hierarchy divider of its names. That comparison has not been repeated for
+run 13.
 
 The bank has a typical view only (0.7 V, 25 C), which is read at both
 corners with a derate of 10%. Every figure that rests on it is an estimate.
@@ -158,8 +162,7 @@ In the functional mode no arc of the models passes a bank, as traced from the
 bank pins to the ports when the models are written, so the banks enter the
 models only as loads with the pin capacitance of that view. The header of
 each Liberty file says so. In the netlist and SPEF, paths through a bank are
-estimates in the same way, among them the worst hold path at FF (bank 0
-write enable).
+estimates in the same way.
 
 The constraints of section 5 count the port budgets from the mean clock
 arrival through a procedure of the sign-off tool, which an integrator does not
@@ -171,8 +174,8 @@ The late and early clock arrival at that register, derates included, then
 replace the reference pin. The late arrival is added to each max input delay
 and subtracted from each max output delay, and the early arrival likewise
 for the min delays. Each file names the register and the two arrivals in its
-comments, and says that it is generated and from what. The arrivals of run 07
-are listed below, in ps.
+comments, and says that it is generated and from what. The arrivals of
+run 13, taken from those comments, are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -185,41 +188,46 @@ are listed below, in ps.
      - Early
    * - func
      - SS
-     - ``u_lanes/g_lane[0].u_fma/valid_pipe[1]_reg``
-     - 327.177
-     - 287.179
+     - ``u_dma/u_store/g_entry[0].entry_data[57]_reg``
+     - 330.956
+     - 287.784
    * - func
      - FF
-     - ``u_copy/g_buffer[1].value[265]_reg``
-     - 194.153
-     - 169.916
+     - ``u_dma/u_store/g_entry[3].entry_data[55]_reg``
+     - 198.338
+     - 173.351
    * - shift
      - SS
-     - ``u_lanes/g_lane[0].u_fma/operand_c[26]_reg``
-     - 330.146
-     - 289.619
+     - ``u_lanes/g_lane[1].u_fma/aligned_product[20]_reg``
+     - 309.873
+     - 271.942
    * - shift
      - FF
-     - ``u_divider/window_column[0]_reg``
-     - 196.843
-     - 173.756
+     - ``u_dispatch/table_a[63]_reg``
+     - 185.384
+     - 163.011
    * - both
      - SS
-     - ``u_ring/status[24]_reg`` (``ring_clk``)
-     - 88.885
-     - 74.813
+     - ``u_ring/write_data[16]_reg`` (``ring_clk``)
+     - 88.334
+     - 74.295
    * - both
      - FF
-     - ``u_ring_reset/stage1_reg`` (``ring_clk``)
-     - 52.662
-     - 44.955
+     - ``u_ring/status[10]_reg`` (``ring_clk``)
+     - 52.063
+     - 44.459
 
 The rows without a clock name are those of ``clk``. In the functional mode
-the registers and arrivals are those that sign-off chose in run 07. In the
-shift mode sign-off chose the functional registers for ``clk`` as well, with
-a mean arrival 2.7 ps lower at SS and 3.3 ps lower at FF, because it reads
-the sequential libraries with one condition of the clock gates' falling arc
-removed (section 1.3).
+the mean arrival of ``clk`` that the sessions measured equals that of
+sign-off's clock checks in run 13 (309.4 ps at SS, 185.8 ps at FF). In the
+shift mode the sessions measured it 18.5 ps lower at SS (290.907 ps) and
+11.7 ps lower at FF (174.198 ps), so the shift rows name other registers,
+while sign-off's clock checks report the functional mean in both modes. In
+run 07 sign-off chose the functional registers in the shift mode as well,
+because it reads the sequential libraries with one condition of the clock
+gates' falling arc removed (section 1.3). Whether that accounts for the
+larger difference of run 13 has not been analysed, and the registers that
+sign-off chose in run 13 were not read.
 
 The SDC files propagate the clocks and set the derates. Sign-off also times
 recovery, removal and clock gating checks, which the read-back of
@@ -239,11 +247,8 @@ worst setup and hold slack with the sign-off figures in
 ``$(SIGNOFF_OUT)/report.json`` within 2 ps. It also compares the worst setup
 and hold slack of each port group of the SDC with those that the same
 constraints give with the reference pins, in the session that wrote the SDC,
-within the same tolerance. The results for run 07 are listed below, in ps.
-The functional figures are those of the full sign-off of run 07
-(``make views-check SIGNOFF_OUT=build/signoff/full2``) and the shift figures
-those of its timing rerun with the present shift constraints
-(``SIGNOFF_OUT=build/signoff/sdcfix``).
+within the same tolerance. The results for run 13 are listed below, in ps,
+against its full sign-off (``make views-check``, ``build/signoff/full``).
 
 .. list-table::
    :header-rows: 1
@@ -258,38 +263,36 @@ those of its timing rerun with the present shift constraints
    * - func
      - SS
      - setup, hold
-     - -110.884, -4.072
-     - -110.884, -4.072
+     - 48.455, 11.828
+     - 48.455, 11.828
      - pass
    * - func
      - FF
      - setup, hold
-     - 322.256, -5.232
-     - 322.256, -5.232
+     - 342.175, -2.535
+     - 342.175, -2.535
      - pass
    * - shift
      - SS
      - setup, hold
-     - 801.520, -0.183
-     - 801.520, 16.275
+     - 797.442, 11.828
+     - 797.442, 5.024
      - hold misses
    * - shift
      - FF
      - setup, hold
-     - 1,015.380, -5.232
-     - 1,015.380, -5.232
-     - pass
+     - 1,013.402, -2.535
+     - 1,013.402, 1.689
+     - hold misses
 
 Every port group agrees with the reference pins within 0.001 ps in both
-modes and corners. The shift hold at SS misses because sign-off reads the
-sequential libraries with the condition ``(ENA) + (!ENA * SE)`` removed from
-the falling clock arc of the clock gates (``ICGx*``), while the read-back
-uses the kit's libraries as an integrator would. With sign-off's copies of
-those libraries the same session gives -0.183 ps. The full sign-off of
-run 07 itself timed the earlier shift constraints, which held ``rst_n`` and
-``ring_rst_n`` to the 1.25 ns crossing bound, and gives -3,285.193 ps (SS)
-and -3,037.043 ps (FF) for shift setup, so the check against it fails on
-shift setup as well.
+modes and corners. The shift hold misses at both corners. In run 07 the same
+miss at SS was traced to sign-off reading the sequential libraries with the
+condition ``(ENA) + (!ENA * SE)`` removed from the falling clock arc of the
+clock gates (``ICGx*``), while the read-back uses the kit's libraries as an
+integrator would, and with sign-off's copies of those libraries the session
+gave sign-off's figure. The miss at FF, where the read-back is 4.2 ps
+optimistic, has not been analysed.
 
 ``scripts/read_views_liberty.tcl`` instantiates the macro by its timing model
 in a wrapper with the same ports, reads the functional SDC of the corner and
@@ -297,7 +300,7 @@ compares the worst setup and hold slack of each port group with the netlist's
 of the same constraints within 5 ps. Constraints that name cells inside the
 block find nothing in the wrapper and are left out (the disabled reset
 arcs, the bank derates and the reset bounds to the asynchronous pins). The
-global derates apply to the model's delay arcs. The results for run 07 are
+global derates apply to the model's delay arcs. The results for run 13 are
 listed below, in ps, as the difference of the model's slack from the
 netlist's (positive is optimistic).
 
@@ -311,58 +314,58 @@ netlist's (positive is optimistic).
      - FF setup
      - FF hold
    * - ``axi_inputs``
-     - 34.8
-     - 26.3
-     - 22.6
-     - 11.9
+     - 31.1
+     - 20.8
+     - 20.9
+     - 9.3
    * - ``axi_outputs``
-     - 10.7
-     - 8.5
-     - 2.4
-     - 6.9
-   * - ``irq``
-     - 10.6
-     - 133.8
-     - 2.3
-     - 84.8
-   * - ``core_controls``
-     - 75.7
-     - 24.5
-     - 22.0
      - 11.2
-   * - ``scan_out[*]``
-     - 8.0
-     - 8.2
-     - 1.0
-     - 7.0
-   * - ``ring_inputs``
-     - 21.9
-     - 9.0
-     - 12.9
-     - 4.0
-   * - ``ring_outputs``
-     - 6.2
-     - 7.0
+     - 5.9
+     - 2.0
+     - 6.0
+   * - ``irq``
+     - 11.3
+     - 168.8
      - 2.1
-     - 3.6
+     - 109.2
+   * - ``core_controls``
+     - 112.2
+     - 21.5
+     - 47.2
+     - 9.0
+   * - ``scan_out[*]``
+     - 9.2
+     - 9.6
+     - 1.1
+     - 8.1
+   * - ``ring_inputs``
+     - 21.4
+     - 9.1
+     - 12.6
+     - 4.2
+   * - ``ring_outputs``
+     - 6.4
+     - 7.0
+     - 2.5
+     - 4.1
    * - ``ring_controls``
-     - 292.5
+     - 273.0
      - 10.8
-     - 182.7
-     - 5.5
+     - 172.0
+     - 5.7
 
-The models are optimistic at every port group. The check fails at SS on all
-16 figures and at FF on 10 of them. The differences fit arcs that leave out
-the on-chip variation of the paths inside the block, which the block's own
-timing applies. In the wrapper the global derates reach the model's delay
-arcs but not its setup and hold arcs. Without them the ``axi_outputs`` setup
-at SS differed by 42.3 ps, while the input groups changed by about 1 ps. The
-bound of 1,250 ps on ``test_mode`` into the core
-domain ignores the clock latency in the block, while the model's setup arc
-credits it, which gives the largest difference (``ring_controls``). Without
-the reset bounds, ``rst_n`` is timed in the wrapper by the model's recovery
-arc against the clock period (``core_controls``). The difference at ``irq``
-hold has not been analysed. Until the models carry the variation, port
+The models are optimistic at every port group. The check fails at SS on all 16
+figures and at FF on 10 of them, as in run 07. The differences fit arcs that
+leave out the on-chip variation of the paths inside the block, which the
+block's own timing applies. In the wrapper the global derates reach the
+model's delay arcs but not its setup and hold arcs. In a trial on run 07
+without them, the ``axi_outputs`` setup at SS differed by 42.3 ps, while the
+input groups changed by about 1 ps. The bound of 1,250 ps on ``test_mode``
+into the core domain ignores the clock latency in the block, while the model's
+setup arc credits it, which gives the largest difference (``ring_controls``).
+Without the reset bounds, ``rst_n`` is timed in the wrapper by the model's
+recovery arc against the clock period (``core_controls``). The difference at
+``irq`` hold has not been analysed. Until the models carry the variation, port
 timing at the SoC level must be taken from the netlist and SPEF, or the
 models' slack reduced by the differences above.
 
@@ -376,7 +379,8 @@ die from its edge, and all of them are locked. The positions below are pin
 centres, measured from the die's left edge on the south edge and from its
 bottom edge on the west and east edges. They were read from run 03
 (``build/flow/place.odb``) and are the same in its clock-tree database
-(``build/flow/4_cts.odb``). Bus bits ascend from west to east and from south
+(``build/flow/4_cts.odb``) and in the routed layout of run 13
+(``build/flow/final.odb``). Bus bits ascend from west to east and from south
 to north. South pins use only the M5 tracks clear of the M5 straps, so their
 spacing is not uniform. West and east pins stand on every fourth M4 track,
 0.192 um apart.
@@ -615,7 +619,8 @@ below.
 The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the M9
 straps of the block's grid, which run north to south from y = 1.071 um to
 y = 148.239 um. The straps, as read from run 03 (``build/flow/place.odb``), are
-listed below.
+listed below. The routed layout of run 13 (``build/flow/final.odb``) has the
+same M9 straps and pins.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +658,11 @@ drops add, so the drop of the SoC grid from the chip supply to these straps
 comes on top of the block's 14 mV. The SoC grid must therefore be planned to
 leave 14 mV of the chip's total budget to the block. The power of the block
 is estimated at 40 mW, of which 24 mW are the banks at 3 mW each from the
-abstract bank model. Both figures are estimates. No IR drop analysis has been
-run on the frozen outline, so the block's actual drop is open.
+abstract bank model. The sign-off of run 13 gives 57.8 mW at TT on the
+workload run of the top-level bench, 42.6 mW of it in the banks, and a static
+drop of 1.70% (11.9 mV) on ``VDD`` and 1.47% (10.3 mV) on ``VSS`` with the
+supply on the M9 pins, worst at bank 6. Both power figures are estimates,
+because the bank power comes from the abstract model.
 
 4. Routing over the block
 =========================
@@ -686,7 +694,7 @@ spacing) from the centre of the reserved track beside it, so every reserved
 track stays open to a SoC router while every other M7 track is obstructed.
 The layout checks fail on an abstract that has an M7 shape closer than that
 to a reserved track centre or leaves an unreserved M7 track open. On the
-abstract written from the routed layout of run 07, all 931 reserved tracks
+abstract written from the routed layout of run 13, all 931 reserved tracks
 are open and the 1,862 others are obstructed.
 
 5. Clocks and resets
@@ -788,7 +796,7 @@ Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
 load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
 against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
 against ``clk`` for all others. The registers and clock arrivals to which
-the budgets refer on the routed layout of run 07 are given in section 1.2.
+the budgets refer on the routed layout of run 13 are given in section 1.2.
 
 5.3 Resets
 ----------
@@ -877,8 +885,8 @@ it is not ordered against other managers.
 ================
 
 All flip-flops except the six of the reset synchronizers are scan
-flip-flops, 12,590 in all. They form eight chains from ``scan_in[i]`` to
-``scan_out[i]``, whose lengths in run 07 are listed below.
+flip-flops, 13,143 in all (run 13). They form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 13 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -889,21 +897,16 @@ flip-flops, 12,590 in all. They form eight chains from ``scan_in[i]`` to
      - Inverting
      - ``scan_in`` clock
      - Contents
-   * - 0 to 5
-     - 1,574 each
-     - no
-     - ``clk``
-     - core flip-flops
-   * - 6
-     - 1,573
+   * - 0 to 6
+     - 1,643 each
      - yes
      - ``clk``
      - core flip-flops
    * - 7
-     - 1,573
-     - yes
+     - 1,642
+     - no
      - ``ring_clk``
-     - 165 ring flip-flops, lockup latch, 1,408 core flip-flops
+     - 165 ring flip-flops, lockup latch, 1,477 core flip-flops
 
 Chain 7 starts with the 165 ring-domain flip-flops, clocked by ``ring_clk``.
 They are followed by the lockup latch ``scan_lockup_ring``, which is
@@ -912,7 +915,7 @@ flip-flop passes its scan input to its QN output inverted, so a chain of odd
 length returns the complement of the shifted pattern at ``scan_out``. The
 chains are stitched by placed location after global placement, so their
 order changes with each placement run and must be taken from the netlist of
-the hand-off views. A full load takes 1,574 shift cycles.
+the hand-off views. A full load takes 1,643 shift cycles.
 
 The test controls are used as follows.
 
@@ -946,12 +949,18 @@ the shift. The banks are not in the chains and are not tested through them.
 8. Status of these notes
 ========================
 
-The figures in these notes come from the routed layout of run 07 and from
-the files listed below. Since run 07 the cache write port has two register
-stages at the bank side (Hillstar-MXU Specification, section 3.3), which adds
-about 550 flip-flops and changes no pin, no supply and no port budget. That
-netlist (run 11) has reached global routing; the views, chains and power
-figures below are to be taken again from its routed layout.
+Run 13 is the release run. It builds the RTL with the two-stage cache write
+port (Hillstar-MXU Specification, section 3.3), added after run 07, and has
+13,143 scan flip-flops against 12,590 in run 07. The write port changes no
+pin, no supply and no port budget. The clock tree of run 13 gives each bank a
+leaf clock buffer of its own beside the bank's clock pin (Hillstar-MXU
+Specification, section 10.2). The outline, floorplan, pins and supplies are
+those of run 07. Run 13's routed database was finished twice, once with the
+repair on the routed database (the release layout, 54 hold and slew buffers
+added) and once without it. Figures that the repair cannot change were read
+from both, and the views, read-back, power and IR figures come from the
+release layout and its sign-off. The source of each group of figures is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -965,35 +974,41 @@ figures below are to be taken again from its routed layout.
      - Frozen with the RTL at commit 3daa481.
    * - Bank positions and orientations, pin layers and positions, supply
        straps, M7 obstructions on the reserved tracks
-     - Run 07, ``final.odb``, read with odb
-     - From the routed layout; the floorplan of run 11 is the same.
+     - Run 03, ``place.odb``, and run 13, ``final.odb`` with and without the
+       repair, read with odb
+     - Run 13 has the values of run 03.
    * - Flip-flop count, scan chain lengths, lockup latch position
-     - Run 07, ``scan_chains.rpt`` and the chains traced in the final
-       netlist by ``scripts/scan_shift_sim.py``
-     - From the routed layout. Run 11 adds about 550 flip-flops to the
-       chains.
+     - Run 13, ``scan_chains.rpt`` and the chains traced in ``final.v`` with
+       and without the repair
+     - From the routed layout. Both netlists have the same chains.
    * - M7 obstruction strips of the abstract
-     - ``hillstar_mxu.lef`` of run 07, read by ``scripts/check_layout.py``
+     - ``hillstar_mxu.lef`` of run 13, read against the rule of section 4
      - From the routed layout.
-   * - Views, corners, clock arrivals of the stand-alone constraints,
-       read-back slack
-     - Run 07, ``make views`` and ``make views-check`` (sections 1.2 and
-       1.3)
-     - From the routed layout. The Liberty check and the shift hold at SS
-       miss.
+   * - Views, corners, clock arrivals of the stand-alone constraints
+     - Run 13, ``make views`` on the release layout (section 1.2)
+     - From the routed and repaired layout.
+   * - Read-back slack
+     - Run 13, ``make views-check`` against ``build/signoff/full``
+       (section 1.3)
+     - The shift hold at SS and FF and the Liberty check miss.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
      - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand
      - Constraints.
    * - Power and static IR drop
-     - Sign-off of run 07: 55.1 mW at the sustained workload (the top-level
-       bench's workload run), 1.67% (11.7 mV) static drop
+     - Sign-off of run 13: 57.8 mW on the workload run at TT, 1.70%
+       (11.9 mV) static drop on ``VDD``
      - Bank power is taken from the abstract model and is an estimate.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
 
-The block is not signed off. Run 07's sign-off gave SIGNOFF OPEN, with setup
-missing by 110.9 ps at SS on the write path that the new register stages
-address, hold by 5.2 ps at FF, slew and clock slew over their limits, and
-one M2 spacing marker at bank 4 (``signoff/pending``).
+The block is not signed off. Run 13's full sign-off of the release layout
+gave SIGNOFF FAIL with 25 checks passed, and a second run on the same files,
+after the clock slew row left ``signoff/pending``, gave SIGNOFF OPEN with 26
+passed (``build/signoff/record``), with the same figures. Setup is met in
+both modes at every corner (+48.5 ps at SS), and slew, clock slew (51.2 ps at
+TT against 60 ps), capacitance, routing, DRC, LVS, power and IR pass. Hold
+misses at FF by 2.5 ps on 7 endpoints (worst ``u_copy/done_reg`` to the scan
+input of ``u_copy/g_buffer[0].value[26]_reg``), and the RTL proof of the
+final netlist stays open. Both stand in ``signoff/pending``.
