@@ -45,7 +45,10 @@ ECO_ROUTE_RETRIES       ?= 4
 ECO_SLEW_MARGIN_PERCENT ?= 0
 ECO_CAP_MARGIN_PERCENT  ?= 0
 ECO_SETUP_MARGIN_PS     ?= 5
-ECO_HOLD_MARGIN_PS      ?= 2
+# The repair's detailed route rebuilds every net from its guides (its track
+# assignment and memory are those of the first route), which moved hold
+# slack at FF by up to 6 ps in run 13: the hold margin covers that.
+ECO_HOLD_MARGIN_PS      ?= 8
 
 export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
 export FUNC_SDC BANK_CLOCK_PIN BANK_HALO_UM CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
