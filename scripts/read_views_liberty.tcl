@@ -7,7 +7,33 @@ source [file join [file dirname [info script]] view_ports.tcl]
 # so a command whose object list comes out empty is left out and listed. An
 # exception with an empty -from, -to or -through would otherwise widen to
 # every path, and a derate to the whole wrapper.
+# An exception from ports to cells inside the block is kept instead, with
+# the macro's pins of those ports as its -to, because every path from such a
+# port ends at the macro pin of the same name. It then covers the same paths
+# as in the block only while those ports reach no other endpoint there, as
+# for the reset ports, which reach only the reset synchronizers with test_mode
+# at 0.
 proc inside_block {command args} {
+  set to [lsearch -exact $args -to]
+  set from [lsearch -exact $args -from]
+  if {$command in {set_max_delay set_false_path} && $to >= 0 && ![llength [lindex $args $to+1]]
+      && $from >= 0 && [llength [lindex $args $from+1]]} {
+    set pins {}
+    foreach object [lindex $args $from+1] {
+      if {[sta::object_type $object] ne "Port"} {
+        set pins {}
+        break
+      }
+      lappend pins u_macro/[get_full_name $object]
+    }
+    if {[llength $pins]} {
+      lset args $to+1 [get_pins $pins]
+      lappend ::moved "[dict get [info frame -1] cmd]\n    -to [join $pins]"
+      uplevel 1 [linsert $args 0 ::wrapper_real_$command]
+      return
+    }
+  }
+
   set empty [expr {[llength $args] && [lindex $args end] eq ""}]
   foreach key {-from -to -through} {
     set at [lsearch -exact $args $key]
@@ -67,6 +93,7 @@ proc main {} {
   # Port budgets of the functional constraints
   # ---------------------------------------------------------------------------
   set ::skipped {}
+  set ::moved {}
   set wrapped {set_disable_timing set_timing_derate set_max_delay set_false_path}
   foreach command $wrapped {
     rename ::$command ::wrapper_real_$command
@@ -88,6 +115,8 @@ proc main {} {
   lassign [view_ports::compare $rows $expected $tolerance] misses table
   set lines [list "func at $tag, tolerance $tolerance ps" "left out of the wrapper:"]
   foreach entry $::skipped { lappend lines "  $entry" }
+  lappend lines "applied at the macro's pins:"
+  foreach entry $::moved { lappend lines "  $entry" }
   lappend lines "" "port groups against the block:" {*}$table
   lappend lines "" [expr {$misses ? "FAIL: $misses figures differ by more than $tolerance ps" : "PASS"}]
   foreach line $lines { puts $line }

@@ -6,6 +6,19 @@
 rename set_driving_cell driving_cell_not_in_views
 proc set_driving_cell {args} {}
 
+# Ports under a bound that ignores clock latency, kept for their arcs below
+rename set_max_delay max_delay_of_views
+set latency_free_ports {}
+proc set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {"-ignore_clock_latency" in $args && $from >= 0} {
+    foreach object [lindex $args $from+1] {
+      if {[sta::object_type $object] eq "Port"} { lappend ::latency_free_ports [get_full_name $object] }
+    }
+  }
+  uplevel 1 [linsert $args 0 max_delay_of_views]
+}
+
 source $::env(FLOW_DIR)/scripts/backend_setup.tcl
 set views  $::env(VIEWS_BUILD)
 set corner $::env(VIEW_CORNER)
@@ -32,6 +45,48 @@ read_spef $::env(BACKEND_BUILD)/views_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 set model $views/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $model
+
+# The constraints bound the reset ports to their registers without clock
+# latency, while a setup arc of the model takes the capture latency as credit
+# (about 255 ps at SS). Their pins are therefore taken from a second model
+# with ideal clocks, which holds the data delay and the recovery time only.
+proc pin_group {text name} {
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} { error "no pin $name in the timing model" }
+  set depth 0
+  for {set at [string first "\{" $text $start]} {$at < [string length $text]} {incr at} {
+    switch -- [string index $text $at] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { return [list $start $at] } }
+    }
+  }
+  error "pin $name is not closed in the timing model"
+}
+
+set latency_free_ports [lsort -unique $latency_free_ports]
+if {[llength $latency_free_ports]} {
+  set ideal_model $::env(BACKEND_BUILD)/views_${corner}_ideal.lib
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name ${top}_$corner -cell_name $top $ideal_model
+  set_propagated_clock [all_clocks]
+
+  set file [open $ideal_model]
+  set ideal [read $file]
+  close $file
+  set file [open $model]
+  set text [read $file]
+  close $file
+  foreach name $latency_free_ports {
+    lassign [pin_group $ideal $name] start end
+    set group [string range $ideal $start $end]
+    lassign [pin_group $text $name] start end
+    set text [string replace $text $start $end $group]
+  }
+  set file [open $model w]
+  puts -nonewline $file $text
+  close $file
+  puts "Pins with arcs of ideal clocks: $latency_free_ports"
+}
 
 # Ports whose arcs pass a bank
 set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
@@ -82,6 +137,13 @@ if {[llength $bank_ports]} {
   lappend header \
     " * No arc of this model passes a bank, with scan_en and test_mode at 0." \
     " * The banks enter it only as loads, by that view's pin capacitance."
+}
+if {[llength $latency_free_ports]} {
+  lappend header \
+    " * The setup arcs of [join $latency_free_ports {, }] hold no clock latency," \
+    " * because the block bounds these ports with set_max_delay" \
+    " * -ignore_clock_latency. Timed without that bound, they are pessimistic by" \
+    " * the latency of the reset synchronizers."
 }
 lappend header " */"
 
