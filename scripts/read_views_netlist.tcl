@@ -58,12 +58,33 @@ proc main {} {
     error "cannot read report_parasitic_annotation"
   }
 
+  # Registers reached by one clock edge only
+  # A register that a clock reaches on one edge only has no constrained check,
+  # so the worst slack would leave it out unseen. In the shift mode the kit's
+  # clock gates lose their rising arc in OpenSTA this way, because the
+  # condition of their falling arc is true once SE is constant.
+  set one_edge {}
+  foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} continue
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      set arrival [get_property $pin $property]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        lappend one_edge [get_full_name $pin]
+        break
+      }
+    }
+  }
+  set misses [expr {[llength $one_edge] > 0}]
+
   # ---------------------------------------------------------------------------
   # Worst slack against sign-off
   # ---------------------------------------------------------------------------
   set lines [list "$mode at $tag, tolerance $tolerance ps" "unannotated drivers: $unannotated" \
-               [format "%-8s %12s %12s %9s  %s" check signoff measured diff result]]
-  set misses 0
+               "registers reached by one clock edge only: [llength $one_edge]"]
+  if {[llength $one_edge]} {
+    lappend lines "MISS, for example: [lrange $one_edge 0 4]"
+  }
+  lappend lines [format "%-8s %12s %12s %9s  %s" check signoff measured diff result]
   foreach check {setup hold} side {max min} expected_slack [list $expected_setup $expected_hold] {
     set measured [format %.3f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
     set diff [format %.3f [expr {$measured - $expected_slack}]]
@@ -85,7 +106,7 @@ proc main {} {
   lappend lines "" "port groups against the reference pins:" {*}$table
   incr misses $port_misses
 
-  lappend lines "" [expr {$misses ? "FAIL: $misses figures differ by more than $tolerance ps" : "PASS"}]
+  lappend lines "" [expr {$misses ? "FAIL: $misses misses" : "PASS"}]
   set out [open $::env(RESULT) w]
   puts $out [join $lines \n]
   close $out
