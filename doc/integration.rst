@@ -221,13 +221,20 @@ The rows without a clock name are those of ``clk``. In the functional mode
 the mean arrival of ``clk`` that the sessions measured equals that of
 sign-off's clock checks in run 13 (309.4 ps at SS, 185.8 ps at FF). In the
 shift mode the sessions measured it 18.5 ps lower at SS (290.907 ps) and
-11.7 ps lower at FF (174.198 ps), so the shift rows name other registers,
-while sign-off's clock checks report the functional mean in both modes. In
-run 07 sign-off chose the functional registers in the shift mode as well,
-because it reads the sequential libraries with one condition of the clock
-gates' falling arc removed (section 1.3). Whether that accounts for the
-larger difference of run 13 has not been analysed, and the registers that
-sign-off chose in run 13 were not read.
+11.7 ps lower at FF (174.198 ps), so the shift rows name other registers.
+The cause is the kit's clock gate model. Its falling arc from ``CLK`` to
+``GCLK`` has the condition ``(ENA) + (!ENA * SE)``, and its rising arc has
+none. With ``scan_en`` held at 1 the condition is true, and OpenSTA then
+disables the arc set without a condition between the same pins, so the
+10,203 registers behind the clock gates get no rising clock. The session
+that writes the files takes the mean over the free registers only. Sign-off
+reads the sequential libraries with that condition removed, keeps the gated
+registers, and chose the functional registers in the shift mode as well. In
+run 13 the early arrivals of the shift files were therefore 15.8 ps (SS)
+and 10.3 ps (FF) below sign-off's, which moves the hold slack of every core
+port in the shift mode by that amount, in opposite directions for inputs
+and outputs. Shift timing in OpenSTA with the kit's libraries also leaves
+the gated registers untimed (section 1.3).
 
 The SDC files propagate the clocks and set the derates. Sign-off also times
 recovery, removal and clock gating checks, which the read-back of
@@ -286,21 +293,33 @@ against its full sign-off (``make views-check``, ``build/signoff/full``).
      - hold misses
 
 Every port group agrees with the reference pins within 0.001 ps in both
-modes and corners. The shift hold misses at both corners. In run 07 the same
-miss at SS was traced to sign-off reading the sequential libraries with the
-condition ``(ENA) + (!ENA * SE)`` removed from the falling clock arc of the
-clock gates (``ICGx*``), while the read-back uses the kit's libraries as an
-integrator would, and with sign-off's copies of those libraries the session
-gave sign-off's figure. The miss at FF, where the read-back is 4.2 ps
-optimistic, has not been analysed.
+modes and corners. The script also counts the registers that a clock
+reaches on one edge only, as a miss, because their checks would otherwise
+drop out of the worst slack unseen. In the shift mode these are the 10,203
+registers behind the clock gates (section 1.2), so the shift read-back
+misses at both corners, and its worst hold slack leaves them out. A trial
+session on run 13's data that read sign-off's copies of the sequential
+libraries and the functional arrivals matched every hold endpoint of the
+shift mode with sign-off's within 0.001 ps at both corners, so the
+difference lies in the clock gate model alone. An integrator who times the
+shift mode in OpenSTA needs a clock gate model whose rising arc stays
+enabled with ``SE`` at 1.
 
 ``scripts/read_views_liberty.tcl`` instantiates the macro by its timing model
 in a wrapper with the same ports, reads the functional SDC of the corner and
 compares the worst setup and hold slack of each port group with the netlist's
 of the same constraints within 5 ps. Constraints that name cells inside the
-block find nothing in the wrapper and are left out (the disabled reset
-arcs, the bank derates and the reset bounds to the asynchronous pins). The
-global derates apply to the model's delay arcs. The results for run 13 are
+block find nothing in the wrapper and are left out (the disabled reset arcs
+and the bank derates). The reset bounds (``set_max_delay 1250
+-ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``) are applied at
+the macro's pins of those ports instead, which covers the same paths
+because those ports reach only the reset synchronizers with ``test_mode``
+at 0. A setup arc of a timing model credits the capture clock's latency,
+which the bound ignores, so the view writer takes the arcs of these two
+ports from a second model written with ideal clocks. An SoC must bound both
+ports in the same way at the macro's pins, since without the bound their
+arcs are pessimistic by about the latency. The global derates apply to the
+model's delay arcs. The results for run 13 are
 listed below, in ps, as the difference of the model's slack from the
 netlist's (positive is optimistic).
 
@@ -354,20 +373,23 @@ netlist's (positive is optimistic).
      - 172.0
      - 5.7
 
-The models are optimistic at every port group. The check fails at SS on all 16
-figures and at FF on 10 of them, as in run 07. The differences fit arcs that
-leave out the on-chip variation of the paths inside the block, which the
-block's own timing applies. In the wrapper the global derates reach the
-model's delay arcs but not its setup and hold arcs. In a trial on run 07
-without them, the ``axi_outputs`` setup at SS differed by 42.3 ps, while the
-input groups changed by about 1 ps. The bound of 1,250 ps on ``test_mode``
-into the core domain ignores the clock latency in the block, while the model's
-setup arc credits it, which gives the largest difference (``ring_controls``).
-Without the reset bounds, ``rst_n`` is timed in the wrapper by the model's
-recovery arc against the clock period (``core_controls``). The difference at
-``irq`` hold has not been analysed. Until the models carry the variation, port
-timing at the SoC level must be taken from the netlist and SPEF, or the
-models' slack reduced by the differences above.
+The models are optimistic at every port group. The causes below were
+found in trial sessions on run 13's data. ``write_timing_model`` leaves out
+every timing derate: a model written with derates of 2.0 and 0.5 came out
+identical to one written with 1.05 and 0.95. The setup and hold arcs of the
+input groups therefore carry no on-chip variation, and with the derates
+removed on both sides the input groups agreed within 4.5 ps at SS and
+1.4 ps at FF. The model keeps one arc for each output, built from the late
+path. At ``irq`` the late path starts at the core reset synchronizer
+(``u_core_reset/stage2_reg``, 693 ps at SS) and the early one at
+``u_regs/irq_reg`` (431 ps), which gives the large hold difference, and at
+the other outputs the early clock latency of the launching register lies
+about 8.5 ps below the late one. The views are written without driving
+cells, so every input port, ``clk`` included, switches in 0 ps, and the
+first clock buffer is 6.6 ps faster than in the block, which accounts for
+most of the output setup difference at SS. Until the models carry these
+effects, port timing at the SoC level must be taken from the netlist and
+SPEF, or the models' slack reduced by the differences above.
 
 2. Pins by edge
 ===============
