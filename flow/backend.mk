@@ -126,5 +126,8 @@ checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
+# SIGNOFF_FLAGS = --record writes runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FLOW_BUILD)/final.gds
-	signoff run signoff/hillstar_mxu.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/hillstar_mxu.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
