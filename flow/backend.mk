@@ -42,6 +42,7 @@ ROUTED_ODB              ?= $(FLOW_BUILD)/5_3_eco.odb
 ECO_SPEF_DIR            ?=
 ECO_NEIGHBOUR_UM        ?= 0
 ECO_ROUTE_RETRIES       ?= 4
+ECO_ACCESS_PINS         ?= $(FLOW_DIR)/eco_access_pins.txt
 ECO_SLEW_MARGIN_PERCENT ?= 0
 ECO_CAP_MARGIN_PERCENT  ?= 0
 ECO_SETUP_MARGIN_PS     ?= 5
@@ -54,7 +55,7 @@ export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
 export FUNC_SDC BANK_CLOCK_PIN BANK_HALO_UM CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export SETUP_MARGIN_PS GRT_SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT CAP_MARGIN_PERCENT
 export HOLD_BUFFER_PERCENT GRT_ADJUSTMENT GRT_UPPER_ADJUSTMENT GRT_OVERFLOW_PASSES ROUTE_WITH_OVERFLOW
-export ECO_SPEF_DIR ECO_NEIGHBOUR_UM ECO_ROUTE_RETRIES ECO_SLEW_MARGIN_PERCENT ECO_CAP_MARGIN_PERCENT
+export ECO_SPEF_DIR ECO_NEIGHBOUR_UM ECO_ROUTE_RETRIES ECO_ACCESS_PINS ECO_SLEW_MARGIN_PERCENT ECO_CAP_MARGIN_PERCENT
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 
 BACKEND_SCRIPTS = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
@@ -90,8 +91,20 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/scripts/global_ro
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/scripts/detail_route.tcl $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,5_route,detail_route.tcl)
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl $(BACKEND_SCRIPTS)
-	$(call run_stage,$<,5_3_eco,eco.tcl)
+# An attempt whose detailed route finds a pin without access point (DRT-1231)
+# lists the pin, and the next attempt, a new session, rebuilds the wires
+# around it as well.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl $(ECO_ACCESS_PINS) $(BACKEND_SCRIPTS)
+	mkdir -p $(BACKEND_LOGS)
+	rm -f $(BACKEND_BUILD)/reports/5_3_eco_access.txt
+	for attempt in $$(seq 0 $(ECO_ROUTE_RETRIES)); do \
+	  STAGE_INPUT=$< /usr/bin/time -f "5_3_eco %e s" -a -o $(FLOW_BUILD)/stage_times.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/scripts/eco.tcl \
+	    > $(BACKEND_LOGS)/5_3_eco.log 2>&1 && exit 0; \
+	  tail -n 40 $(BACKEND_LOGS)/5_3_eco.log; \
+	  grep -q "ERROR DRT-1231" $(BACKEND_LOGS)/5_3_eco.log || exit 1; \
+	  mv $(BACKEND_LOGS)/5_3_eco.log $(BACKEND_LOGS)/5_3_eco_attempt$$attempt.log; \
+	done; exit 1
 
 $(FLOW_BUILD)/final.gds: $(ROUTED_ODB) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream_gds.py $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,6_final,finish.tcl)

@@ -132,43 +132,59 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# Pins that lost their access point in an earlier route of this stage
+# (DRT-1231): the wires of every net on the cells within 1 um are rebuilt
+# too. The list of the build holds those of the attempts before this one.
+# A detailed route that fails in this session leaves the router's state
+# behind, and a second one in the same session rerouted every net and did
+# not converge (run 14), so each attempt is a session of its own.
+set access_list $reports/5_3_eco_access.txt
+set access_pins {}
+foreach file [list $::env(ECO_ACCESS_PINS) $access_list] {
+  if {![file exists $file]} continue
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend access_pins $line }
+  }
+  close $handle
+}
+set reach [ord::microns_to_dbu 1.0]
+foreach pin [lsort -unique $access_pins] {
+  set inst_name [regsub {/[^/]+$} $pin ""]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "no instance for pin $pin" }
+  set box [$inst getBBox]
+  set nets 0
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+        [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
+    }
+  }
+  puts "ECO access pin $pin: wires of $nets more nets rebuilt within 1 um"
+}
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-# A pin that still has no access point stops the router (DRT-1231). The
-# wires of every net on that cell and on the cells beside it are rebuilt and
-# the route is run again, at most ECO_ROUTE_RETRIES times.
-# tee runs its command without substitution, so the command is built first.
+# tee runs its command without substitution, so the command is built first
 set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
                      -droute_end_iter 64 -verbose 1]
-set retries_left $::env(ECO_ROUTE_RETRIES)
-while 1 {
-  if {![catch {tee -variable route_log $route_command} message]} break
+if {[catch {tee -variable route_log $route_command} message]} {
   set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] { set pin }]
-  if {![llength $pins] || $retries_left == 0} { error $message }
-  incr retries_left -1
-  global_route -start_incremental
-  foreach pin [lsort -unique $pins] {
-    set inst_name [regsub {/[^/]+$} $pin ""]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "no instance for pin $pin" }
-    set box  [$inst getBBox]
-    set reach [ord::microns_to_dbu 1.0]
-    set nets 0
-    foreach other [$block getInsts] {
-      set near [$other getBBox]
-      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-          [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
-      }
-    }
-    puts "ECO route retry for $pin: wires of $nets nets rebuilt within 1 um"
+  if {[llength $pins]} {
+    set handle [open $access_list a]
+    puts $handle [join [lsort -unique $pins] \n]
+    close $handle
+    puts "ECO route: no access point on [llength $pins] pins, listed in $access_list"
   }
-  global_route -end_incremental
+  error $message
 }
 if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
 write_db $build/5_3_eco.odb
