@@ -46,11 +46,10 @@ ECO_ACCESS_PINS         ?= $(FLOW_DIR)/eco_access_pins.txt
 ECO_SLEW_MARGIN_PERCENT ?= 0
 ECO_CAP_MARGIN_PERCENT  ?= 0
 ECO_SETUP_MARGIN_PS     ?= 5
-# The repair's detailed route rebuilds every net from its guides, which
-# moved hold slack at FF by up to 6 ps in run 13. A margin of 8 ps gave
-# 1,433 hold buffers, and the route then converged too slowly (2,023
-# violations after 11 passes, run 14), so the margin covers most of that
-# drift only.
+# The repair's detailed route moved hold slack at FF by up to 6 ps in
+# run 13. A margin of 8 ps gave 1,433 hold buffers, and the route then
+# converged too slowly (2,023 violations after 10 passes, run 14), so the
+# margin covers most of that drift only.
 ECO_HOLD_MARGIN_PS      ?= 5
 
 export FLOW_DIR FLOW_BUILD BACKEND_BUILD VIEWS_BUILD PLATFORM_DIR THREADS
