@@ -4,7 +4,7 @@ Hillstar-MXU Integration Notes
 
 Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
 ``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 13,143 scan
-flip-flops (run 13), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
+flip-flops (run 14), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
 50 MHz, and meets the SoC at an instruction port, an AXI4 manager port, an
 interrupt, the configuration ring and eight scan chains. The function of
 each port is specified in the Hillstar-MXU Interface Specification.
@@ -175,7 +175,7 @@ replace the reference pin. The late arrival is added to each max input delay
 and subtracted from each max output delay, and the early arrival likewise
 for the min delays. Each file names the register and the two arrivals in its
 comments, and says that it is generated and from what. The arrivals of
-run 13, taken from those comments, are listed below in ps.
+run 14, taken from those comments, are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -188,40 +188,40 @@ run 13, taken from those comments, are listed below in ps.
      - Early
    * - func
      - SS
-     - ``u_dma/u_store/g_entry[0].entry_data[57]_reg``
-     - 330.956
-     - 287.784
+     - ``u_lanes/g_ring[2].b_value[105]_reg``
+     - 331.120
+     - 288.277
    * - func
      - FF
-     - ``u_dma/u_store/g_entry[3].entry_data[55]_reg``
-     - 198.338
-     - 173.351
+     - ``u_cache/u_read_adapter0/order_q2[0]_reg``
+     - 197.816
+     - 174.202
    * - shift
      - SS
-     - ``u_lanes/g_lane[1].u_fma/aligned_product[20]_reg``
-     - 309.873
-     - 271.942
+     - ``u_lanes/collect_phase[10]_reg``
+     - 311.838
+     - 273.220
    * - shift
      - FF
-     - ``u_dispatch/table_a[63]_reg``
-     - 185.384
-     - 163.011
+     - ``u_lanes/g_lane[1].u_fma/aligned_product[44]_reg``
+     - 186.329
+     - 164.081
    * - both
      - SS
-     - ``u_ring/write_data[16]_reg`` (``ring_clk``)
-     - 88.334
-     - 74.295
+     - ``u_ring/write_data[20]_reg`` (``ring_clk``)
+     - 88.208
+     - 74.203
    * - both
      - FF
-     - ``u_ring/status[10]_reg`` (``ring_clk``)
-     - 52.063
-     - 44.459
+     - ``u_ring/status[13]_reg`` (``ring_clk``)
+     - 52.013
+     - 44.460
 
 The rows without a clock name are those of ``clk``. In the functional mode
 the mean arrival of ``clk`` that the sessions measured equals that of
-sign-off's clock checks in run 13 (309.4 ps at SS, 185.8 ps at FF). In the
-shift mode the sessions measured it 18.5 ps lower at SS (290.907 ps) and
-11.7 ps lower at FF (174.198 ps), so the shift rows name other registers.
+sign-off's clock checks in run 14 (309.7 ps at SS, 186.0 ps at FF). In the
+shift mode the sessions measured it 17.2 ps lower at SS (292.532 ps) and
+10.8 ps lower at FF (175.204 ps), so the shift rows name other registers.
 The cause is the kit's clock gate model. Its falling arc from ``CLK`` to
 ``GCLK`` has the condition ``(ENA) + (!ENA * SE)``, and its rising arc has
 none. With ``scan_en`` held at 1 the condition is true, and OpenSTA then
@@ -229,11 +229,11 @@ disables the arc set without a condition between the same pins, so the
 10,203 registers behind the clock gates get no rising clock. The session
 that writes the files takes the mean over the free registers only. Sign-off
 reads the sequential libraries with that condition removed, keeps the gated
-registers, and chose the functional registers in the shift mode as well. In
-run 13 the early arrivals of the shift files were therefore 15.8 ps (SS)
-and 10.3 ps (FF) below sign-off's, which moves the hold slack of every core
-port in the shift mode by that amount, in opposite directions for inputs
-and outputs. Shift timing in OpenSTA with the kit's libraries also leaves
+registers, and in run 13 chose the functional registers in the shift mode
+as well. In run 14 the early arrivals of the shift files are 15.1 ps (SS)
+and 10.1 ps (FF) below those of the functional files, which moves the hold
+slack of every core port in the shift mode by that amount, in opposite
+directions for inputs and outputs. Shift timing in OpenSTA with the kit's libraries also leaves
 the gated registers untimed (section 1.3).
 
 The SDC files propagate the clocks and set the derates. Sign-off also times
@@ -254,7 +254,7 @@ worst setup and hold slack with the sign-off figures in
 ``$(SIGNOFF_OUT)/report.json`` within 2 ps. It also compares the worst setup
 and hold slack of each port group of the SDC with those that the same
 constraints give with the reference pins, in the session that wrote the SDC,
-within the same tolerance. The results for run 13 are listed below, in ps,
+within the same tolerance. The results for run 14 are listed below, in ps,
 against its full sign-off (``make views-check``, ``build/signoff/full``).
 
 .. list-table::
@@ -270,26 +270,26 @@ against its full sign-off (``make views-check``, ``build/signoff/full``).
    * - func
      - SS
      - setup, hold
-     - 48.455, 11.828
-     - 48.455, 11.828
+     - 46.216, 14.073
+     - 46.216, 14.073
      - pass
    * - func
      - FF
      - setup, hold
-     - 342.175, -2.535
-     - 342.175, -2.535
+     - 343.169, 3.955
+     - 343.169, 3.955
      - pass
    * - shift
      - SS
      - setup, hold
-     - 797.442, 11.828
-     - 797.442, 5.024
+     - 797.437, 14.073
+     - 797.437, 4.223
      - hold misses
    * - shift
      - FF
      - setup, hold
-     - 1,013.402, -2.535
-     - 1,013.402, 1.689
+     - 1,013.364, 3.955
+     - 1,013.364, 1.843
      - hold misses
 
 Every port group agrees with the reference pins within 0.001 ps in both
@@ -319,7 +319,7 @@ which the bound ignores, so the view writer takes the arcs of these two
 ports from a second model written with ideal clocks. An SoC must bound both
 ports in the same way at the macro's pins, since without the bound their
 arcs are pessimistic by about the latency. The global derates apply to the
-model's delay arcs. The results for run 13 are
+model's delay arcs. The results for run 14 are
 listed below, in ps, as the difference of the model's slack from the
 netlist's (positive is optimistic).
 
@@ -333,10 +333,10 @@ netlist's (positive is optimistic).
      - FF setup
      - FF hold
    * - ``axi_inputs``
-     - 31.1
-     - 20.8
-     - 20.9
-     - 9.3
+     - 31.0
+     - 21.0
+     - 21.0
+     - 9.4
    * - ``axi_outputs``
      - 11.2
      - 5.9
@@ -344,14 +344,14 @@ netlist's (positive is optimistic).
      - 6.0
    * - ``irq``
      - 11.3
-     - 168.8
-     - 2.1
-     - 109.2
+     - 169.8
+     - 2.0
+     - 109.1
    * - ``core_controls``
-     - 112.2
-     - 21.5
-     - 47.2
-     - 9.0
+     - -2.1
+     - 21.7
+     - -0.3
+     - 9.2
    * - ``scan_out[*]``
      - 9.2
      - 9.6
@@ -359,21 +359,23 @@ netlist's (positive is optimistic).
      - 8.1
    * - ``ring_inputs``
      - 21.4
-     - 9.1
+     - 9.0
      - 12.6
      - 4.2
    * - ``ring_outputs``
      - 6.4
-     - 7.0
+     - 7.3
      - 2.5
-     - 4.1
+     - 4.0
    * - ``ring_controls``
-     - 273.0
+     - -0.2
      - 10.8
-     - 172.0
-     - 5.7
+     - 2.4
+     - 5.6
 
-The models are optimistic at every port group. The causes below were
+The check fails at SS on 14 of the 16 figures and at FF on 8 of them. The
+reset groups' setup agrees since the reset ports take their arcs from the
+ideal-clock model. The models are optimistic at every port group. The causes below were
 found in trial sessions on run 13's data. ``write_timing_model`` leaves out
 every timing derate: a model written with derates of 2.0 and 0.5 came out
 identical to one written with 1.05 and 0.95. The setup and hold arcs of the
@@ -680,7 +682,7 @@ drops add, so the drop of the SoC grid from the chip supply to these straps
 comes on top of the block's 14 mV. The SoC grid must therefore be planned to
 leave 14 mV of the chip's total budget to the block. The power of the block
 is estimated at 40 mW, of which 24 mW are the banks at 3 mW each from the
-abstract bank model. The sign-off of run 13 gives 57.8 mW at TT on the
+abstract bank model. The sign-off of run 14 gives 57.8 mW at TT on the
 workload run of the top-level bench, 42.6 mW of it in the banks, and a static
 drop of 1.70% (11.9 mV) on ``VDD`` and 1.47% (10.3 mV) on ``VSS`` with the
 supply on the M9 pins, worst at bank 6. Both power figures are estimates,
@@ -818,7 +820,7 @@ Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
 load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
 against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
 against ``clk`` for all others. The registers and clock arrivals to which
-the budgets refer on the routed layout of run 13 are given in section 1.2.
+the budgets refer on the routed layout of run 14 are given in section 1.2.
 
 5.3 Resets
 ----------
@@ -907,8 +909,8 @@ it is not ordered against other managers.
 ================
 
 All flip-flops except the six of the reset synchronizers are scan
-flip-flops, 13,143 in all (run 13). They form eight chains from
-``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 13 are listed below.
+flip-flops, 13,143 in all (run 14). They form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 14 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -971,18 +973,18 @@ the shift. The banks are not in the chains and are not tested through them.
 8. Status of these notes
 ========================
 
-Run 13 is the release run. It builds the RTL with the two-stage cache write
-port (Hillstar-MXU Specification, section 3.3), added after run 07, and has
-13,143 scan flip-flops against 12,590 in run 07. The write port changes no
-pin, no supply and no port budget. The clock tree of run 13 gives each bank a
-leaf clock buffer of its own beside the bank's clock pin (Hillstar-MXU
-Specification, section 10.2). The outline, floorplan, pins and supplies are
-those of run 07. Run 13's routed database was finished twice, once with the
-repair on the routed database (the release layout, 54 hold and slew buffers
-added) and once without it. Figures that the repair cannot change were read
-from both, and the views, read-back, power and IR figures come from the
-release layout and its sign-off. The source of each group of figures is
-listed below.
+Run 14 is the release run of version 1.0. It builds the RTL with the
+two-stage cache write port (Hillstar-MXU Specification, section 3.3), added
+after run 07, and has 13,143 scan flip-flops against 12,590 in run 07. The
+write port changes no pin, no supply and no port budget. The clock tree
+gives each bank a leaf clock buffer of its own beside the bank's clock pin
+(Hillstar-MXU Specification, section 10.2). The outline, floorplan, pins and
+supplies are those of run 07. Run 14 repeats run 13 up to detailed routing,
+and its repair on the routed database adds 252 hold buffers and 3 slew
+buffers, against 51 and 3 in run 13. The figures that this repair cannot
+change (bank, pin and strap positions, the M7 obstructions of the abstract)
+were read on run 13 and not again on run 14. The source of each group of
+figures is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1000,17 +1002,18 @@ listed below.
        repair, read with odb
      - Run 13 has the values of run 03.
    * - Flip-flop count, scan chain lengths, lockup latch position
-     - Run 13, ``scan_chains.rpt`` and the chains traced in ``final.v`` with
-       and without the repair
-     - From the routed layout. Both netlists have the same chains.
+     - Run 13, ``scan_chains.rpt`` and the chains traced in ``final.v``;
+       run 14, the scan shift check of ``make checks`` on the hand-off
+       netlist (8 chains, 13,143 flip-flops)
+     - From the routed layout.
    * - M7 obstruction strips of the abstract
      - ``hillstar_mxu.lef`` of run 13, read against the rule of section 4
      - From the routed layout.
    * - Views, corners, clock arrivals of the stand-alone constraints
-     - Run 13, ``make views`` on the release layout (section 1.2)
+     - Run 14, ``make views`` on the release layout (section 1.2)
      - From the routed and repaired layout.
    * - Read-back slack
-     - Run 13, ``make views-check`` against ``build/signoff/full``
+     - Run 14, ``make views-check`` against ``build/signoff/full``
        (section 1.3)
      - The shift hold at SS and FF and the Liberty check miss.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
@@ -1018,19 +1021,19 @@ listed below.
        they stand
      - Constraints.
    * - Power and static IR drop
-     - Sign-off of run 13: 57.8 mW on the workload run at TT, 1.70%
+     - Sign-off of run 14: 57.8 mW on the workload run at TT, 1.70%
        (11.9 mV) static drop on ``VDD``
      - Bank power is taken from the abstract model and is an estimate.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
 
-The block is not signed off. Run 13's full sign-off of the release layout
-gave SIGNOFF FAIL with 25 checks passed, and a second run on the same files,
-after the clock slew row left ``signoff/pending``, gave SIGNOFF OPEN with 26
-passed (``build/signoff/record``), with the same figures. Setup is met in
-both modes at every corner (+48.5 ps at SS), and slew, clock slew (51.2 ps at
-TT against 60 ps), capacitance, routing, DRC, LVS, power and IR pass. Hold
-misses at FF by 2.5 ps on 7 endpoints (worst ``u_copy/done_reg`` to the scan
-input of ``u_copy/g_buffer[0].value[26]_reg``), and the RTL proof of the
-final netlist stays open. Both stand in ``signoff/pending``.
+The block is not signed off. The sign-off of the release layout with
+``--record`` (run 14, ``build/signoff/record``) gave SIGNOFF OPEN with 26
+checks passed. Setup and hold are met in both modes at every corner
+(+46.2 ps of setup at SS, +4.0 ps of hold at FF), and clock slew (49.4 ps
+at TT against 60 ps), capacitance, routing, DRC, LVS, power and IR pass.
+Two pins at SS exceed the 320 ps slew limit (382.4 ps at the scan input of
+``u_copy/g_buffer[0].value[157]_reg``, behind a hold buffer of the repair),
+and the RTL proof of the final netlist stays open. Both stand in
+``signoff/pending``.

@@ -188,4 +188,8 @@ followed and the figures before and after.
    * - 13
      - ``13_release.rst``
      - Banks on leaf buffers of their own; repair stage without pre-route
-       margins; release run of version 1.0
+       margins; release candidate
+   * - 14
+     - ``14_release.rst``
+     - Release 1.0: repair at a 5 ps hold margin, each repair route in a
+       session of its own; hold met, slew open on 2 pins
