@@ -37,8 +37,9 @@ GRT_UPPER_ADJUSTMENT ?= 0.05
 GRT_OVERFLOW_PASSES  ?= 20
 ROUTE_WITH_OVERFLOW  ?= 0
 
-# The default chain finishes the database repaired on its routed parasitics.
-ROUTED_ODB              ?= $(FLOW_BUILD)/5_3_eco.odb
+# The default chain finishes the database repaired on its routed parasitics,
+# with a second round for slew on the wires that the first one routed.
+ROUTED_ODB              ?= $(FLOW_BUILD)/5_4_slew.odb
 ECO_SPEF_DIR            ?=
 ECO_NEIGHBOUR_UM        ?= 0
 ECO_ROUTE_RETRIES       ?= 4
@@ -81,7 +82,7 @@ endef
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/final.gds
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_4_slew.odb
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/scripts/cts.tcl $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,4_cts,cts.tcl)
@@ -95,17 +96,27 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/scripts/detail_
 # An attempt whose detailed route finds a pin without access point (DRT-1231)
 # lists the pin, and the next attempt, a new session, rebuilds the wires
 # around it as well.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl $(ECO_ACCESS_PINS) $(BACKEND_SCRIPTS)
+define run_eco
 	mkdir -p $(BACKEND_LOGS)
-	rm -f $(BACKEND_BUILD)/reports/5_3_eco_access.txt
+	rm -f $(BACKEND_BUILD)/reports/$(2)_access.txt
 	for attempt in $$(seq 0 $(ECO_ROUTE_RETRIES)); do \
-	  STAGE_INPUT=$< /usr/bin/time -f "5_3_eco %e s" -a -o $(FLOW_BUILD)/stage_times.txt \
+	  STAGE_INPUT=$(1) ECO_STAGE=$(2) ECO_REPAIR=$(3) ECO_SPEF=$(4) \
+	    /usr/bin/time -f "$(2) %e s" -a -o $(FLOW_BUILD)/stage_times.txt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(FLOW_DIR)/scripts/eco.tcl \
-	    > $(BACKEND_LOGS)/5_3_eco.log 2>&1 && exit 0; \
-	  tail -n 40 $(BACKEND_LOGS)/5_3_eco.log; \
-	  grep -q "ERROR DRT-1231" $(BACKEND_LOGS)/5_3_eco.log || exit 1; \
-	  mv $(BACKEND_LOGS)/5_3_eco.log $(BACKEND_LOGS)/5_3_eco_attempt$$attempt.log; \
+	    > $(BACKEND_LOGS)/$(2).log 2>&1 && exit 0; \
+	  tail -n 40 $(BACKEND_LOGS)/$(2).log; \
+	  grep -q "ERROR DRT-1231" $(BACKEND_LOGS)/$(2).log || exit 1; \
+	  mv $(BACKEND_LOGS)/$(2).log $(BACKEND_LOGS)/$(2)_attempt$$attempt.log; \
 	done; exit 1
+endef
+
+ECO_INPUTS = $(FLOW_DIR)/scripts/eco.tcl $(ECO_ACCESS_PINS) $(BACKEND_SCRIPTS)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(ECO_INPUTS)
+	$(call run_eco,$<,5_3_eco,timing,$(BACKEND_BUILD)/5_route.spef)
+
+$(FLOW_BUILD)/5_4_slew.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_INPUTS)
+	$(call run_eco,$<,5_4_slew,slew,$(BACKEND_BUILD)/5_3_eco.spef)
 
 $(FLOW_BUILD)/final.gds: $(ROUTED_ODB) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream_gds.py $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,6_final,finish.tcl)

@@ -4,22 +4,23 @@
 source $::env(FLOW_DIR)/scripts/backend_setup.tcl
 tree_built
 set block [ord::get_db_block]
+set stage $::env(ECO_STAGE)
 
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# Sign-off's own SPEF files are read when given, else those of the routing
-# stage. Extraction in this session would drop the router's patches from the
-# database that is written below.
+# Sign-off's own SPEF files are read when given, else those of the stage
+# before. Extraction in this session would drop the router's patches from
+# the database that is written below.
 dict for {corner tag} $corner_tags {
   if {$::env(ECO_SPEF_DIR) ne ""} {
     set spef [glob $::env(ECO_SPEF_DIR)/*${tag}*.spef]
   } else {
-    set spef $::env(BACKEND_BUILD)/5_route.spef
+    set spef $::env(ECO_SPEF)
   }
   read_spef -corner $corner $spef
 }
-report_stage 5_3_eco_before
+report_stage ${stage}_before
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -41,12 +42,18 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT) -cap_margin $::env(ECO_CAP_MARGIN_PERCENT)
 set_case_analysis 0 [get_ports test_mode]
-allow_slvt
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
-hold_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-lvt_only
+
+# The slew step repairs only the wires that the timing step routed. In
+# run 14 two of its new nets were routed 114 and 124 um longer than their
+# pins lie apart, and a hold buffer on one of them reached 372 ps at SS.
+if {$::env(ECO_REPAIR) eq "timing"} {
+  allow_slvt
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+  hold_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  lvt_only
+}
 
 # Cells present before stay where they are unless resized. New and resized
 # cells keep one site from their neighbours, because an inserted cell that
@@ -87,6 +94,15 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+}
+
+# Nothing to route: the database and parasitics pass on unchanged
+if {![llength $changed]} {
+  puts "ECO cells changed: 0, database passed on unchanged"
+  write_db $build/${stage}.odb
+  file copy -force $::env(ECO_SPEF) $::env(BACKEND_BUILD)/${stage}.spef
+  report_stage $stage
+  exit
 }
 
 set bin_size [ord::microns_to_dbu 2.0]
@@ -139,7 +155,7 @@ dict for {name net} $touched {
 # A detailed route that fails in this session leaves the router's state
 # behind, and a second one in the same session rerouted every net and did
 # not converge (run 14), so each attempt is a session of its own.
-set access_list $reports/5_3_eco_access.txt
+set access_list $reports/${stage}_access.txt
 set access_pins {}
 foreach file [list $::env(ECO_ACCESS_PINS) $access_list] {
   if {![file exists $file]} continue
@@ -171,10 +187,10 @@ foreach pin [lsort -unique $access_pins] {
   }
   puts "ECO access pin $pin: wires of $nets more nets rebuilt within 1 um"
 }
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # tee runs its command without substitution, so the command is built first
-set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+set route_command [list detailed_route -output_drc $reports/${stage}_drc.rpt \
                      -droute_end_iter 64 -verbose 1]
 if {[catch {tee -variable route_log $route_command} message]} {
   set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] { set pin }]
@@ -187,15 +203,15 @@ if {[catch {tee -variable route_log $route_command} message]} {
   error $message
 }
 if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
-write_db $build/5_3_eco.odb
+write_db $build/${stage}.odb
 
 # -----------------------------------------------------------------------------
 # Extracted timing after the ECO
 # -----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BACKEND_BUILD)/5_3_eco.spef
+write_spef $::env(BACKEND_BUILD)/${stage}.spef
 dict for {corner tag} $corner_tags {
-  read_spef -corner $corner $::env(BACKEND_BUILD)/5_3_eco.spef
+  read_spef -corner $corner $::env(BACKEND_BUILD)/${stage}.spef
 }
-report_stage 5_3_eco
+report_stage $stage
