@@ -4,7 +4,7 @@ Hillstar-MXU Integration Notes
 
 Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
 ``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 13,143 scan
-flip-flops (run 14), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
+flip-flops (run 15), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
 50 MHz, and meets the SoC at an instruction port, an AXI4 manager port, an
 interrupt, the configuration ring and eight scan chains. The function of
 each port is specified in the Hillstar-MXU Interface Specification.
@@ -175,7 +175,7 @@ replace the reference pin. The late arrival is added to each max input delay
 and subtracted from each max output delay, and the early arrival likewise
 for the min delays. Each file names the register and the two arrivals in its
 comments, and says that it is generated and from what. The arrivals of
-run 14, taken from those comments, are listed below in ps.
+run 15, taken from those comments, are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,9 @@ run 14, taken from those comments, are listed below in ps.
      - Early
    * - func
      - SS
-     - ``u_lanes/g_ring[2].b_value[105]_reg``
-     - 331.120
-     - 288.277
+     - ``u_lanes/lane_feedback[11]_reg``
+     - 330.737
+     - 288.657
    * - func
      - FF
      - ``u_cache/u_read_adapter0/order_q2[0]_reg``
@@ -219,7 +219,7 @@ run 14, taken from those comments, are listed below in ps.
 
 The rows without a clock name are those of ``clk``. In the functional mode
 the mean arrival of ``clk`` that the sessions measured equals that of
-sign-off's clock checks in run 14 (309.7 ps at SS, 186.0 ps at FF). In the
+sign-off's clock checks in run 15 (309.7 ps at SS, 186.0 ps at FF). In the
 shift mode the sessions measured it 17.2 ps lower at SS (292.532 ps) and
 10.8 ps lower at FF (175.204 ps), so the shift rows name other registers.
 The cause is the kit's clock gate model. Its falling arc from ``CLK`` to
@@ -230,7 +230,7 @@ disables the arc set without a condition between the same pins, so the
 that writes the files takes the mean over the free registers only. Sign-off
 reads the sequential libraries with that condition removed, keeps the gated
 registers, and in run 13 chose the functional registers in the shift mode
-as well. In run 14 the early arrivals of the shift files are 15.1 ps (SS)
+as well. In run 15 the early arrivals of the shift files are 15.4 ps (SS)
 and 10.1 ps (FF) below those of the functional files, which moves the hold
 slack of every core port in the shift mode by that amount, in opposite
 directions for inputs and outputs. Shift timing in OpenSTA with the kit's libraries also leaves
@@ -254,7 +254,7 @@ worst setup and hold slack with the sign-off figures in
 ``$(SIGNOFF_OUT)/report.json`` within 2 ps. It also compares the worst setup
 and hold slack of each port group of the SDC with those that the same
 constraints give with the reference pins, in the session that wrote the SDC,
-within the same tolerance. The results for run 14 are listed below, in ps,
+within the same tolerance. The results for run 15 are listed below, in ps,
 against its full sign-off (``make views-check``, ``build/signoff/full``).
 
 .. list-table::
@@ -270,25 +270,25 @@ against its full sign-off (``make views-check``, ``build/signoff/full``).
    * - func
      - SS
      - setup, hold
-     - 46.216, 14.073
-     - 46.216, 14.073
+     - 46.215, 14.129
+     - 46.215, 14.129
      - pass
    * - func
      - FF
      - setup, hold
-     - 343.169, 3.955
-     - 343.169, 3.955
+     - 343.169, 3.948
+     - 343.169, 3.948
      - pass
    * - shift
      - SS
      - setup, hold
-     - 797.437, 14.073
+     - 797.437, 14.129
      - 797.437, 4.223
      - hold misses
    * - shift
      - FF
      - setup, hold
-     - 1,013.364, 3.955
+     - 1,013.364, 3.948
      - 1,013.364, 1.843
      - hold misses
 
@@ -319,7 +319,7 @@ which the bound ignores, so the view writer takes the arcs of these two
 ports from a second model written with ideal clocks. An SoC must bound both
 ports in the same way at the macro's pins, since without the bound their
 arcs are pessimistic by about the latency. The global derates apply to the
-model's delay arcs. The results for run 14 are
+model's delay arcs. The results for run 15, equal to those of run 14, are
 listed below, in ps, as the difference of the model's slack from the
 netlist's (positive is optimistic).
 
@@ -682,7 +682,7 @@ drops add, so the drop of the SoC grid from the chip supply to these straps
 comes on top of the block's 14 mV. The SoC grid must therefore be planned to
 leave 14 mV of the chip's total budget to the block. The power of the block
 is estimated at 40 mW, of which 24 mW are the banks at 3 mW each from the
-abstract bank model. The sign-off of run 14 gives 57.8 mW at TT on the
+abstract bank model. The sign-off of run 15 gives 57.8 mW at TT on the
 workload run of the top-level bench, 42.6 mW of it in the banks, and a static
 drop of 1.70% (11.9 mV) on ``VDD`` and 1.47% (10.3 mV) on ``VSS`` with the
 supply on the M9 pins, worst at bank 6. Both power figures are estimates,
@@ -820,7 +820,7 @@ Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
 load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
 against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
 against ``clk`` for all others. The registers and clock arrivals to which
-the budgets refer on the routed layout of run 14 are given in section 1.2.
+the budgets refer on the routed layout of run 15 are given in section 1.2.
 
 5.3 Resets
 ----------
@@ -909,8 +909,8 @@ it is not ordered against other managers.
 ================
 
 All flip-flops except the six of the reset synchronizers are scan
-flip-flops, 13,143 in all (run 14). They form eight chains from
-``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 14 are listed below.
+flip-flops, 13,143 in all (run 15). They form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 15 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -973,17 +973,19 @@ the shift. The banks are not in the chains and are not tested through them.
 8. Status of these notes
 ========================
 
-Run 14 is the release run of version 1.0. It builds the RTL with the
-two-stage cache write port (Hillstar-MXU Specification, section 3.3), added
-after run 07, and has 13,143 scan flip-flops against 12,590 in run 07. The
-write port changes no pin, no supply and no port budget. The clock tree
-gives each bank a leaf clock buffer of its own beside the bank's clock pin
-(Hillstar-MXU Specification, section 10.2). The outline, floorplan, pins and
-supplies are those of run 07. Run 14 repeats run 13 up to detailed routing,
-and its repair on the routed database adds 252 hold buffers and 3 slew
-buffers, against 51 and 3 in run 13. The figures that this repair cannot
-change (bank, pin and strap positions, the M7 obstructions of the abstract)
-were read on run 13 and not again on run 14. The source of each group of
+Run 15 is the release run of version 1.1, one ``make signoff`` of commit
+70c5dce in a clean clone. It builds the RTL with the two-stage cache write
+port (Hillstar-MXU Specification, section 3.3), added after run 07, and has
+13,143 scan flip-flops against 12,590 in run 07. The write port changes no
+pin, no supply and no port budget. The clock tree gives each bank a leaf
+clock buffer of its own beside the bank's clock pin (Hillstar-MXU
+Specification, section 10.2). The outline, floorplan, pins and supplies are
+those of run 07. The repair on the routed database adds 252 hold buffers
+and 3 slew buffers, and a second round on its routed wires resizes one hold
+buffer whose net the route had taken 123 um out of its way. The pins,
+banks, supply straps, database obstructions and outline of run 15's final
+database were compared with odb against run 13's and are equal, as are the
+pins and obstructions of the LEF abstract. The source of each group of
 figures is listed below.
 
 .. list-table::
@@ -999,21 +1001,22 @@ figures is listed below.
    * - Bank positions and orientations, pin layers and positions, supply
        straps, M7 obstructions on the reserved tracks
      - Run 03, ``place.odb``, and run 13, ``final.odb`` with and without the
-       repair, read with odb
-     - Run 13 has the values of run 03.
+       repair, read with odb; run 15, ``final.odb``, compared with run 13's
+     - Runs 13 and 15 have the values of run 03.
    * - Flip-flop count, scan chain lengths, lockup latch position
      - Run 13, ``scan_chains.rpt`` and the chains traced in ``final.v``;
-       run 14, the scan shift check of ``make checks`` on the hand-off
-       netlist (8 chains, 13,143 flip-flops)
+       run 15, the scan shift check of ``make checks`` on the hand-off
+       netlist (8 chains, 13,143 flip-flops, lengths as in section 7)
      - From the routed layout.
    * - M7 obstruction strips of the abstract
-     - ``hillstar_mxu.lef`` of run 13, read against the rule of section 4
+     - ``hillstar_mxu.lef`` of run 13, read against the rule of section 4;
+       run 15's abstract has the same pins and obstructions
      - From the routed layout.
    * - Views, corners, clock arrivals of the stand-alone constraints
-     - Run 14, ``make views`` on the release layout (section 1.2)
+     - Run 15, ``make views`` on the release layout (section 1.2)
      - From the routed and repaired layout.
    * - Read-back slack
-     - Run 14, ``make views-check`` against ``build/signoff/full``
+     - Run 15, ``make views-check`` against ``build/signoff/full``
        (section 1.3)
      - The shift hold at SS and FF and the Liberty check miss.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
@@ -1021,19 +1024,19 @@ figures is listed below.
        they stand
      - Constraints.
    * - Power and static IR drop
-     - Sign-off of run 14: 57.8 mW on the workload run at TT, 1.70%
+     - Sign-off of run 15: 57.8 mW on the workload run at TT, 1.70%
        (11.9 mV) static drop on ``VDD``
      - Bank power is taken from the abstract model and is an estimate.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
 
-The block is not signed off. The sign-off of the release layout with
-``--record`` (run 14, ``build/signoff/record``) gave SIGNOFF OPEN with 26
-checks passed. Setup and hold are met in both modes at every corner
-(+46.2 ps of setup at SS, +4.0 ps of hold at FF), and clock slew (49.4 ps
-at TT against 60 ps), capacitance, routing, DRC, LVS, power and IR pass.
-Two pins at SS exceed the 320 ps slew limit (382.4 ps at the scan input of
-``u_copy/g_buffer[0].value[157]_reg``, behind a hold buffer of the repair),
-and the RTL proof of the final netlist stays open. Both stand in
-``signoff/pending``.
+The block is not signed off. The sign-off of ``make signoff`` in run 15
+(``build/signoff/full``) gave SIGNOFF OPEN with 27 checks passed and the RTL
+proof of the final netlist open, which ``signoff/pending`` lists as a fault
+of the sign-off command. Setup and hold are met in both modes at every
+corner (+46.2 ps of setup at SS, +3.9 ps of hold at FF), and slew (worst
+319.4 ps at SS against 320 ps), capacitance, clock slew (49.4 ps at TT
+against 60 ps), routing, DRC, LVS, power and IR pass. The project's clock
+skew check (90.3 ps at SS against 62.5 ps) and the view read-backs of
+section 1.3 fail and stand in ``signoff/pending``.

@@ -672,7 +672,8 @@ Placement and global-route estimates read better than extraction by 30 ps on
 average and up to 65 ps on the worst paths after their wire capacitance was
 fitted to extraction (run 08). Repair at global routing therefore works to a
 setup margin of 40 ps, and repair on the routed database to the extracted
-slack.
+slack. The nets that this repair creates are routed after it, so a second
+round repairs slew and capacitance on their extracted wires (run 15).
 
 10.2 Clock tree
 ---------------

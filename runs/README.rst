@@ -128,6 +128,30 @@ produce the figure.
      - 0
      - 0
      - 10,568
+   * - 13
+     - sign-off of the repaired layout
+     - 48.5
+     - 0.0
+     - -2.5
+     - 0
+     - 0
+     - 10,562
+   * - 14
+     - sign-off of the repaired layout, release 1.0
+     - 46.2
+     - 0.0
+     - 4.0
+     - 0
+     - 0
+     - 10,583
+   * - 15
+     - sign-off of the repaired layout, release 1.1
+     - 46.2
+     - 0.0
+     - 3.9
+     - 0
+     - 0
+     - 10,582
 
 2. Run Records
 ==============
@@ -193,3 +217,7 @@ followed and the figures before and after.
      - ``14_release.rst``
      - Release 1.0: repair at a 5 ps hold margin, each repair route in a
        session of its own; hold met, slew open on 2 pins
+   * - 15
+     - ``15_release.rst``
+     - Release 1.1: a second repair round for slew on the routed wires;
+       one clean run, every check but the RTL proof passes

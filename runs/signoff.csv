@@ -10,12 +10,12 @@ hillstar_mxu,die_area_um2,26689.5
 hillstar_mxu,die_aspect_ratio,1.19719
 hillstar_mxu,excepted_endpoints,208
 hillstar_mxu,exceptions,16
-hillstar_mxu,hold_slack_ns,0.003955
+hillstar_mxu,hold_slack_ns,0.003948
 hillstar_mxu,matmul_cycles_at_four_lanes,8202
 hillstar_mxu,max_delays_ns,1.25
 hillstar_mxu,period_ns,1.25
 hillstar_mxu,power_mw,57.7969
-hillstar_mxu,setup_slack_ns,0.046216
+hillstar_mxu,setup_slack_ns,0.046215
 hillstar_mxu,synth_cells,53947
 hillstar_mxu,timed_endpoints,55807
-hillstar_mxu,wire_length_um,732352
+hillstar_mxu,wire_length_um,732354

@@ -8,26 +8,23 @@ elementwise operations, an iterative divider, a copy and transpose engine and
 an AXI4 DMA engine with 128-bit data. The core runs at 800 MHz; configuration
 arrives on a 50 MHz register ring.
 
-![Routed layout of run 14, the release layout, standard cells coloured by unit, banks dark grey](runs/images/14_units.png)
+![Routed layout of run 15, the release layout, standard cells coloured by unit, banks dark grey](runs/images/15_units.png)
 
 ## Targets and results
 
-The block is not signed off. Release 1.0 is the final database of run 14,
-the repair on the routed database included, built by `make signoff` with
-12 threads in one build folder of a clean clone: every stage through
-detailed routing from commit 382dd9b, the repair stage and everything after
-it from commit 6a7e89d, which changes only the repair stage and the views'
-scripts, so no earlier stage ran again. With `signoff/pending` brought up
-to date, a sign-off run of that database with `--record` gave
-SIGNOFF OPEN with 26 checks passed and rtl and electrical open (`runs/signoff.csv`). Setup and hold are met at every corner in
-both modes (+46.2 ps of setup at SS, +4.0 ps of hold at FF), and routing,
-capacitance, clock slew, DRC, LVS and IR drop pass. Open are the slew of 2
-pins at SS behind a hold buffer that the repair added (382.4 ps against
-320 ps), the clock skew of the project's own check (90.3 ps at SS against
-62.5 ps, after three attempts on the tree) and the RTL proof of the final
-netlist, which is listed as a fault of the sign-off command (runs 09, 12,
-13 and 14). Each stands in `signoff/pending` with its figure, and the
-read-backs of the hand-off views stand there as the project's own misses.
+The block is not signed off. Release 1.1 is the final database of run 15,
+built by one `make signoff SIGNOFF_FLAGS=--record` with 12 threads in a
+clean clone of commit 70c5dce with an empty build folder, from synthesis
+to the view read-backs. Its sign-off gave SIGNOFF OPEN with 27 checks
+passed and only the RTL proof open (`runs/signoff.csv`). Setup and hold are
+met at every corner in both modes (+46.2 ps of setup at SS, +3.9 ps of hold
+at FF), and slew, capacitance, routing, clock slew, DRC, LVS, IR drop,
+power, gate-level simulation, coverage and mutants pass. The RTL proof of
+the final netlist is listed in `signoff/pending` as a fault of the
+sign-off command (runs 09 and 12 to 15). The project's own checks that
+fail are the clock skew of the layout check (90.3 ps at SS against
+62.5 ps, after three attempts on the tree) and the read-backs of the
+hand-off views. Each stands in `signoff/pending` with its figure and cause.
 
 The cache write port has two register stages at the bank side, added after
 the RTL freeze because of run 07's routed setup miss on the write path
@@ -36,36 +33,39 @@ the RTL freeze because of run 07's routed setup miss on the write path
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | +46.2 ps after routing, extracted, both modes | run 14 |
-| Hold at FF and SS | slack >= 0 | +4.0 ps at FF, +14.1 ps at SS, after routing, extracted, both modes | run 14 |
-| Ring clock | 50 MHz, asynchronous | met in both modes; ring_clk skew 5.9 ps at SS | run 14 |
-| Clock skew (budget of the specification, section 10.2) | at most 62.5 ps | 90.3 ps at SS, 62.6 ps at FF, insertion 387.5 ps at SS, after routing | run 14 |
-| Clock slew at TT (specification, section 10.2) | at most 60 ps | 49.4 ps, sign-off `clocks` | run 14 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 800 MHz, setup slack >= 0 | +46.2 ps after routing, extracted, both modes | run 15 |
+| Hold at FF and SS | slack >= 0 | +3.9 ps at FF, +14.1 ps at SS, after routing, extracted, both modes | run 15 |
+| Ring clock | 50 MHz, asynchronous | met in both modes; ring_clk port skew 2.9 ps at SS | run 15 |
+| Clock skew (budget of the specification, section 10.2) | at most 62.5 ps | 90.3 ps at SS, 62.6 ps at FF, insertion 387.5 ps at SS, after routing | run 15 |
+| Clock slew at TT (specification, section 10.2) | at most 60 ps | 49.4 ps, sign-off `clocks` | run 15 |
 | Lanes | 2 to 4 | 2 | run 01 |
-| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,202 (16,404 at two lanes) | sign-off `bench`, run 14 |
-| Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | sign-off `bench`, run 14 |
-| Placed cells | about 50,000 | 64,862 placed cells with taps; 49,479 logic cells by sign-off's count | run 14 |
+| 32 x 32 by 32 x 32 product, scaled to four lanes | at most 9,100 cycles | 8,202 (16,404 at two lanes) | sign-off `bench`, run 15 |
+| Copy rate, 64 less 16 windows over 48 | at most 2.0 cycles a window | 2.0 (139 and 43 cycles) | sign-off `bench`, run 15 |
+| Placed cells | about 50,000 | 64,862 placed cells with taps; 49,479 logic cells by sign-off's count | run 15 |
 | Outline | about 1.2:1 | 1.197:1, 178.752 x 149.310 um | run 03 |
-| Starting utilization | 47% | 47.0%; 57.6% after routing, by the project's layout check | runs 06, 14 |
-| SLVT share | at most 32% of cells | 0.3% (226 cells) | run 14 |
-| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, no shape on the 931 reserved tracks, abstract leaves them open | run 14, `make checks` |
-| Scan | eight chains, shift at 100 MHz | 8 chains, 13,143 scan flip-flops, shift simulation passes on the final netlist | run 14 |
-| Static IR drop | at most 2% per rail | 1.70% (11.9 mV), sign-off `ir` passes | run 14 |
-| Power at the sustained workload | estimate | 57.8 mW, banks from their abstract model | run 14 |
-| DRC and LVS | no error class beyond a stock block's | `drc` passes (0 violations, 40,220 stock markers), `lvs` and `routing` pass, 0 detailed-routing violations | run 14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; electrical (slew on 2 pins) and rtl open in `signoff/pending` | run 14 |
+| Starting utilization | 47% | 47.0%; 57.6% after routing, by the project's layout check | runs 06, 15 |
+| SLVT share | at most 32% of cells | 0.3% (226 cells) | run 15 |
+| Signal layers | M1 to M7, one M7 track in three reserved | M2 to M7, no shape on the 931 reserved tracks, abstract leaves them open | run 15, `make checks` |
+| Scan | eight chains, shift at 100 MHz | 8 chains, 13,143 scan flip-flops, shift simulation passes on the final netlist | run 15 |
+| Static IR drop | at most 2% per rail | 1.70% (11.9 mV), sign-off `ir` passes | run 15 |
+| Power at the sustained workload | estimate | 57.8 mW, banks from their abstract model | run 15 |
+| DRC and LVS | no error class beyond a stock block's | `drc` passes (0 violations, 40,208 stock markers), `lvs` and `routing` pass, 0 detailed-routing violations | run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; rtl open in `signoff/pending` as a fault of the sign-off command | run 15 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag `v1.0`) hands over the final database of run 14. It was
-built by `make signoff` in one clean clone, through detailed routing at
-commit 382dd9b and from the repair stage on at commit 6a7e89d. The commits
-after 6a7e89d up to the tag add only the run records, the documents,
-`signoff/pending` and a comment in `flow/backend.mk`. The hand-off views are those of `make views` on that
-database, with figures in `doc/integration.rst`. The block is not signed
-off: the sign-off of the release database is SIGNOFF OPEN, with the slew of
-2 pins at SS and the RTL proof open, and the project's clock skew check and
-view read-backs fail as listed in `signoff/pending`.
+Release 1.1 (tag `v1.1`) hands over the final database of run 15. It was
+built by one `make signoff` in a clean clone of commit 70c5dce. The commits
+after 70c5dce up to the tag add only the run record, the documents,
+`runs/signoff.csv` and the text of `signoff/pending` rows. The hand-off
+views are those of `make views` on that database, with figures in
+`doc/integration.rst`. Against release 1.0 it repairs the slew of the 2
+pins behind a hold buffer of the repair (`runs/15_release.rst`).
+
+Release 1.0 (tag `v1.0`) handed over the final database of run 14, built in
+one clean clone through detailed routing at commit 382dd9b and from the
+repair stage on at commit 6a7e89d. Its sign-off was SIGNOFF OPEN with the
+slew of 2 pins at SS and the RTL proof open.
 
 ## Documents
 
