@@ -221,3 +221,7 @@ followed and the figures before and after.
      - ``15_release.rst``
      - Release 1.1: a second repair round for slew on the routed wires;
        one clean run, every check but the RTL proof passes
+   * - 16
+     - ``16_lockup_latch_probe.rst``
+     - RTL proof with the lockup latch bypassed or removed fails in the same
+       way; chain plan kept, fourth attempt on the pending row
