@@ -152,6 +152,14 @@ produce the figure.
      - 0
      - 0
      - 10,582
+   * - 16
+     - RTL proof of the stitch database without the lockup latch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Run Records
 ==============
