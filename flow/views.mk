@@ -31,7 +31,7 @@ VIEWS_CHECK    ?= $(VIEWS_BUILD)/check
 
 # Tolerances of the read-back checks, in ps
 NETLIST_TOLERANCE_PS ?= 2
-LIBERTY_TOLERANCE_PS ?= 5
+LIBERTY_TOLERANCE_PS ?= 1
 
 # Each session keeps its own log and appends its wall time to view_times.txt.
 VIEW_LOGS = $(BACKEND_BUILD)/logs
@@ -45,12 +45,12 @@ endef
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-.PHONY: views views-check views-check-netlist views-check-liberty FORCE
+.PHONY: views views-check views-check-netlist views-check-liberty views-check-liberty-fault FORCE
 
 # One corner a session: with both loaded, the fast model gets the slow
 # clock-to-output.
-VIEW_FILES = $(VIEWS_BUILD)/$(DESIGN_TOP).gds $(VIEWS_BUILD)/$(DESIGN_TOP).lef \
-             $(VIEWS_BUILD)/$(DESIGN_TOP)_slow.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_fast.lib \
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(foreach kind,late early,$(VIEWS_BUILD)/$(DESIGN_TOP)_$(corner)_$(kind).lib))
+VIEW_FILES = $(VIEWS_BUILD)/$(DESIGN_TOP).gds $(VIEWS_BUILD)/$(DESIGN_TOP).lef $(VIEW_MODELS) \
              $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef
 VIEW_SDC   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(mode)_$(corner).sdc))
 
@@ -60,12 +60,25 @@ $(VIEWS_BUILD)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final.gds
 	mkdir -p $(VIEWS_BUILD)
 	cp $< $@
 
-$(VIEWS_BUILD)/$(DESIGN_TOP)_slow.lib $(VIEWS_BUILD)/$(DESIGN_TOP).lef $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef &: \
+$(BACKEND_BUILD)/views_slow_raw.lib $(VIEWS_BUILD)/$(DESIGN_TOP).lef $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef &: \
     $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(VIEW_SCRIPTS)
 	$(call run_view,$<,views_slow,views.tcl,VIEW_CORNER=slow VIEW_EXTRAS=1)
 
-$(VIEWS_BUILD)/$(DESIGN_TOP)_fast.lib: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(VIEW_SCRIPTS)
+$(BACKEND_BUILD)/views_fast_raw.lib: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/scripts/views.tcl $(VIEW_SCRIPTS)
 	$(call run_view,$<,views_fast,views.tcl,VIEW_CORNER=fast VIEW_EXTRAS=0)
+
+# Late and early models whose arcs are moved until each port's slack in a
+# wrapper equals the block's
+VIEW_MODEL_SCRIPTS = $(FLOW_DIR)/scripts/views_model.py $(FLOW_DIR)/scripts/views_model_measure.tcl \
+                     scripts/view_wrapper.tcl scripts/view_ports.tcl
+$(VIEWS_BUILD)/$(DESIGN_TOP)_%_late.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_%_early.lib: $(BACKEND_BUILD)/views_%_raw.lib \
+    $(VIEWS_BUILD)/func_%.sdc $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEW_MODEL_SCRIPTS)
+	mkdir -p $(VIEW_LOGS)
+	VIEWS=$(VIEWS_BUILD) STA=$(STA) $(PYTHON) $(FLOW_DIR)/scripts/views_model.py --corner $* --raw $< \
+	  --block $(BACKEND_BUILD)/views/func_$*.port_slack --work $(BACKEND_BUILD)/views/model_$* \
+	  --late $(VIEWS_BUILD)/$(DESIGN_TOP)_$*_late.lib --early $(VIEWS_BUILD)/$(DESIGN_TOP)_$*_early.lib \
+	  > $(VIEW_LOGS)/views_model_$*.log 2>&1 || { tail -n 40 $(VIEW_LOGS)/views_model_$*.log; false; }
+	cat $(VIEW_LOGS)/views_model_$*.log
 
 # Stand-alone constraints of each mode and corner, with the mean clock arrival
 # measured on the released layout. The port slack under the reference pins
@@ -77,7 +90,7 @@ $(VIEWS_BUILD)/%.sdc: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN_TOP).spef 
 # -----------------------------------------------------------------------------
 # Read-back checks
 # -----------------------------------------------------------------------------
-views-check: views-check-netlist views-check-liberty
+views-check: views-check-netlist views-check-liberty views-check-liberty-fault
 
 # Sign-off figures of each mode and corner, in ps, rewritten only when they
 # change, so that another VIEWS_SIGNOFF takes effect
@@ -101,18 +114,40 @@ $(VIEWS_CHECK)/netlist_%.txt: $(VIEWS_BUILD)/%.sdc $(VIEWS_BUILD)/$(DESIGN_TOP).
 	mkdir -p $(VIEWS_CHECK)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS_BUILD) \
 	  EXPECTED=$(VIEWS_CHECK)/signoff_slack.txt REFERENCE=$(BACKEND_BUILD)/views/$*.ports \
-	  PORTS=$(VIEWS_CHECK)/netlist_$*.ports TOLERANCE_PS=$(NETLIST_TOLERANCE_PS) RESULT=$@.part \
+	  PORTS=$(VIEWS_CHECK)/netlist_$*.ports PORT_SLACK=$(VIEWS_CHECK)/netlist_$*.port_slack TOLERANCE_PS=$(NETLIST_TOLERANCE_PS) RESULT=$@.part \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/read_views_netlist.tcl \
 	  > $(VIEWS_CHECK)/netlist_$*.log 2>&1 || { tail -n 40 $(VIEWS_CHECK)/netlist_$*.log; false; }
 	mv $@.part $@
 	cat $@
 
 # The wrapper is held to the functional mode, the only one the models cover.
-$(VIEWS_CHECK)/liberty_%.txt: $(VIEWS_BUILD)/$(DESIGN_TOP)_%.lib $(VIEWS_BUILD)/func_%.sdc \
-    $(VIEWS_CHECK)/netlist_func_%.txt scripts/read_views_liberty.tcl scripts/view_ports.tcl
-	VIEW_CORNER=$* VIEWS=$(VIEWS_BUILD) EXPECTED=$(VIEWS_CHECK)/netlist_func_$*.ports \
-	  TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) RESULT=$@.part WORK=$(VIEWS_CHECK) \
-	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/read_views_liberty.tcl \
+# Each port is compared with the netlist's slack of the same constraints.
+define read_liberty_views
+	VIEW_CORNER=$(1) VIEWS=$(VIEWS_BUILD) EXPECTED=$(VIEWS_CHECK)/netlist_func_$(1).port_slack \
+	  MODEL_LATE=$(2) MODEL_EARLY=$(3) TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) RESULT=$(4) WORK=$(VIEWS_CHECK) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/read_views_liberty.tcl
+endef
+
+$(VIEWS_CHECK)/liberty_%.txt: $(VIEWS_BUILD)/$(DESIGN_TOP)_%_late.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_%_early.lib \
+    $(VIEWS_BUILD)/func_%.sdc $(VIEWS_CHECK)/netlist_func_%.txt scripts/read_views_liberty.tcl \
+    scripts/view_wrapper.tcl scripts/view_ports.tcl
+	$(call read_liberty_views,$*,$(word 1,$^),$(word 2,$^),$@.part) \
 	  > $(VIEWS_CHECK)/liberty_$*.log 2>&1 || { tail -n 40 $(VIEWS_CHECK)/liberty_$*.log; false; }
 	mv $@.part $@
 	cat $@
+
+# The read-back must fail on a late model whose one input arc was made
+# 20 ps optimistic.
+views-check-liberty-fault: $(VIEWS_BUILD)/$(DESIGN_TOP)_slow_late.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_slow_early.lib \
+    $(VIEWS_CHECK)/netlist_func_slow.txt scripts/model_fault.py scripts/read_views_liberty.tcl
+	$(PYTHON) scripts/model_fault.py --model $(VIEWS_BUILD)/$(DESIGN_TOP)_slow_late.lib \
+	  --ports $(VIEWS_CHECK)/netlist_func_slow.port_slack --shift-ps -20 --out $(VIEWS_CHECK)/fault_slow_late.lib \
+	  > $(VIEWS_CHECK)/fault_port.txt
+	status=0; $(call read_liberty_views,slow,$(VIEWS_CHECK)/fault_slow_late.lib,$(VIEWS_BUILD)/$(DESIGN_TOP)_slow_early.lib,$(VIEWS_CHECK)/fault.txt) \
+	  > $(VIEWS_CHECK)/fault.log 2>&1 || status=$$?; \
+	port=$$(cat $(VIEWS_CHECK)/fault_port.txt); \
+	if [ $$status -eq 1 ] && grep -F "$$port " $(VIEWS_CHECK)/fault.txt | grep -q MISS; then \
+	  echo "views-check-liberty-fault: the read-back failed on $$port made 20 ps optimistic, as it must"; \
+	else \
+	  echo "views-check-liberty-fault: FAIL, the read-back exited $$status on $$port made 20 ps optimistic"; false; \
+	fi

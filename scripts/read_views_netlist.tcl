@@ -101,6 +101,9 @@ proc main {} {
   # ---------------------------------------------------------------------------
   set rows [view_ports::slacks]
   view_ports::write_table $rows $::env(PORTS)
+  if {$mode eq "func"} {
+    view_ports::write_port_table [view_ports::port_slacks] $::env(PORT_SLACK)
+  }
   lassign [view_ports::compare $rows $reference $tolerance] port_misses table
   puts [join $table \n]
   lappend lines "" "port groups against the reference pins:" {*}$table

@@ -133,3 +133,105 @@ proc view_ports::compare {rows expected tolerance} {
   }
   return [list $misses $lines]
 }
+
+# -----------------------------------------------------------------------------
+# Slack of each port
+# -----------------------------------------------------------------------------
+# One row a port: name, group label, direction, worst setup and hold slack
+# in ps (none where no path is constrained).
+proc view_ports::port_slacks {} {
+  variable groups
+  set rows {}
+  dict for {label entry} $groups {
+    lassign $entry direction ports
+    foreach port [get_ports $ports] {
+      set row [list [get_full_name $port] $label $direction]
+      foreach side {max min} {
+        set worst ""
+        foreach end [find_timing_paths [expr {$direction eq "in" ? "-from" : "-to"}] $port \
+                       -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set slack [expr {[$end slack] * 1e12}]
+          if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        lappend row [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+      }
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+proc view_ports::write_port_table {rows file} {
+  set out [open $file w]
+  puts $out [join {port group direction setup_ps hold_ps} \t]
+  foreach row $rows { puts $out [join $row \t] }
+  close $out
+}
+
+proc view_ports::read_port_table {file} {
+  set table {}
+  set in [open $file]
+  gets $in
+  while {[gets $in line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 5} { error "$file: cannot read line: $line" }
+    set port [lindex $fields 0]
+    if {[dict exists $table $port]} { error "$file: $port is listed twice" }
+    dict set table $port [lrange $fields 1 4]
+  }
+  close $in
+  if {![dict size $table]} { error "$file holds no port" }
+  return $table
+}
+
+# Compares the slack of each port with a table. Returns the number of
+# misses and the lines of a report: each miss, and for each group and check
+# the largest difference and its port.
+proc view_ports::compare_ports {rows expected tolerance} {
+  set misses 0
+  set seen {}
+  set miss_lines {}
+  set largest {}
+  foreach row $rows {
+    lassign $row port label direction setup hold
+    if {[dict exists $seen $port]} continue
+    dict set seen $port 1
+    if {![dict exists $expected $port]} {
+      lappend miss_lines [format "  %-28s %-18s MISS (not in the reference)" $port $label]
+      incr misses
+      continue
+    }
+    lassign [dict get $expected $port] reference_label reference_direction reference_setup reference_hold
+    foreach check {setup hold} measured [list $setup $hold] reference [list $reference_setup $reference_hold] {
+      if {$measured eq "none" && $reference eq "none"} continue
+      if {$measured eq "none" || $reference eq "none" || $direction ne $reference_direction} {
+        lappend miss_lines [format "  %-28s %-18s %-6s %12s %12s  MISS" $port $label $check $reference $measured]
+        incr misses
+        continue
+      }
+      set diff [expr {$measured - $reference}]
+      if {abs($diff) > $tolerance} {
+        lappend miss_lines [format "  %-28s %-18s %-6s %12s %12s %9.3f  MISS" $port $label $check $reference $measured $diff]
+        incr misses
+      }
+      set key [list $label $check]
+      if {![dict exists $largest $key] || abs($diff) > abs([lindex [dict get $largest $key] 0])} {
+        dict set largest $key [list $diff $port]
+      }
+    }
+  }
+  dict for {port entry} $expected {
+    if {![dict exists $seen $port]} {
+      lappend miss_lines [format "  %-28s %-18s MISS (not measured)" $port [lindex $entry 0]]
+      incr misses
+    }
+  }
+
+  set lines [list [format "%-18s %-6s %9s  %s" group check largest port]]
+  foreach key [lsort [dict keys $largest]] {
+    lassign [dict get $largest $key] diff port
+    lappend lines [format "%-18s %-6s %9.3f  %s" {*}$key $diff $port]
+  }
+  if {[llength $miss_lines]} { lappend lines "misses:" {*}$miss_lines }
+  return [list $misses $lines]
+}

@@ -56,6 +56,11 @@ foreach clock [lsort [dict keys $arrivals]] {
 # constraints must reproduce
 view_ports::write_table [view_ports::slacks] $reference
 
+# Slack of each port, to which the timing models are matched
+if {$mode eq "func"} {
+  view_ports::write_port_table [view_ports::port_slacks] [file rootname $reference].port_slack
+}
+
 # -----------------------------------------------------------------------------
 # Stand-alone copy
 # -----------------------------------------------------------------------------
