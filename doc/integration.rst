@@ -25,13 +25,13 @@ stage no longer recomputes it from the netlist. It was derived from the cell
 area of that netlist with scan flip-flops (8,618.7 um2) as the Hillstar-MXU
 Specification, section 9.1, describes, and gives a starting utilization of
 46.9% (run 03, ``build/flow/floorplan.rpt``). A SoC floorplan can plan with
-this size. Run 13, the release run, routed the same outline and floorplan,
-and the views of section 1.2 come from that layout. The block is not signed
-off yet (section 8).
+this size. Run 15, the build of release 1.1 (commit 70c5dce), routed the same
+outline and floorplan, and the views of section 1.2 come from that layout.
+The block is not signed off yet (section 8).
 
-The banks are placed as listed below (run 03, ``build/flow/place.odb``), and
-the routed layout of run 13 (``build/flow/final.odb``) holds them at the same
-positions and orientations. Each position is the lower-left corner of the
+The banks are placed as listed below (run 03, ``build/flow/place.odb``). The
+routed layouts of runs 13 and 15 (``build/flow/final.odb``) hold them at the
+same positions and orientations. Each position is the lower-left corner of the
 bank's 16.720 x 42.000 um abstract.
 
 .. list-table::
@@ -87,12 +87,12 @@ bank's 16.720 x 42.000 um abstract.
 1.2 Views
 ---------
 
-The hand-off views are written by ``make views`` from the routed layout of run
-13 after the repair on the routed database (``build/flow/final.odb``) into the
+The hand-off views are written by ``make views`` from the routed layout after
+the repair on the routed database (``build/flow/final.odb``) into the
 directory ``build/views``. They are built files that are not kept in the
-repository. That layout misses hold at FF by 2.5 ps in its sign-off (section
-8), so its timing views are not for sign-off at the SoC level. The rules are
-in ``flow/views.mk``, which the top-level Makefile includes. The views are
+repository. The views of release 1.1 come from run 15, whose sign-off meets
+setup and hold at every corner (section 8). The rules are in
+``flow/views.mk``, which the top-level Makefile includes. The views are
 listed below.
 
 .. list-table::
@@ -111,14 +111,14 @@ listed below.
      - ``hillstar_mxu.lef``
      - all
      - ``flow/scripts/views.tcl``
-   * - Timing model
-     - ``hillstar_mxu_slow.lib``
-     - SS
-     - ``flow/scripts/views.tcl``
-   * - Timing model
-     - ``hillstar_mxu_fast.lib``
-     - FF
-     - ``flow/scripts/views.tcl``
+   * - Timing model, late
+     - ``hillstar_mxu_slow_late.lib``, ``hillstar_mxu_fast_late.lib``
+     - SS, FF
+     - ``flow/scripts/views.tcl``, ``flow/scripts/views_model.py``
+   * - Timing model, early
+     - ``hillstar_mxu_slow_early.lib``, ``hillstar_mxu_fast_early.lib``
+     - SS, FF
+     - ``flow/scripts/views.tcl``, ``flow/scripts/views_model.py``
    * - Netlist
      - ``hillstar_mxu.v``
      - all
@@ -140,13 +140,42 @@ The SS corner is 0.63 V and 100 C, the FF corner 0.77 V and 0 C. The
 netlist leaves out taps and fillers. The final database and DEF stay in
 ``build/flow``.
 
-Each timing model is written in a session that loads only its own corner,
+Each corner has a late model for setup and an early model for hold. An SoC
+reads both (in OpenSTA, ``read_liberty -max`` for the late and
+``read_liberty -min`` for the early model; other tools take them as a
+maximum and a minimum library). Neither model alone is safe for both checks,
+and the header of each says so.
+
+Both models start from one raw model of the corner, which
+``write_timing_model`` writes in a session that loads only that corner,
 because with both corners loaded the fast model would take the slow
 clock-to-output. The session extracts the routed layout with the kit's
-rules, reads the result back and times the model from it. The models cover
-the functional mode, with ``scan_en`` and ``test_mode`` at 0 and no driving
-cell on the inputs. Their clocks are propagated, so the clock insertion delay
-lies inside the arcs.
+rules, reads the result back and times the functional mode, with
+``scan_en`` and ``test_mode`` at 0, no driving cell on the inputs and
+propagated clocks, so the clock insertion delay lies inside the arcs. The
+raw model leaves out the timing derates, keeps one clock-to-output arc for
+each output, taken from the late path, and counts from ports that switch in
+0 ps. ``flow/scripts/views_model.py`` therefore moves the arcs of each port
+by an offset. It times the model in a wrapper under the stand-alone
+functional constraints of the corner and compares each port's setup and
+hold slack with the block's own slack under the same constraints, which the
+session of the stand-alone constraints writes for every port. The setup and
+recovery arcs of an input move by its setup difference and its hold and
+removal arcs by its hold difference. The clock-to-output arcs of an output
+move by its setup difference in the late model and by its hold difference in
+the early model. The global derates of the constraints also scale the
+clock-to-output arcs in the wrapper, so the generator repeats the step until
+no port differs by more than 0.01 ps. Transition tables, pin capacitances
+and the clock tree arcs stay as ``write_timing_model`` wrote them, and the
+header of each model lists the offsets by port group. The offsets hold at
+the drivers and loads of the constraints (``BUFx4_ASAP7_75t_L`` on every
+input, 10 fF on every output). At other transitions and loads the tables
+carry the dependence that ``write_timing_model`` measured.
+
+Release 1.1 was handed over with one model for each corner, written by
+``write_timing_model`` alone (run 15). Its differences from the block are
+listed in section 1.3, and an SoC that uses it must reduce its port slack by
+them.
 
 The kit's extraction rules (``rcx_patterns.rules``) hold a single RC corner,
 one density model. Sign-off extracts the layout once with the same rules and

@@ -80,12 +80,21 @@ $(VIEWS_BUILD)/$(DESIGN_TOP)_%_late.lib $(VIEWS_BUILD)/$(DESIGN_TOP)_%_early.lib
 	  > $(VIEW_LOGS)/views_model_$*.log 2>&1 || { tail -n 40 $(VIEW_LOGS)/views_model_$*.log; false; }
 	cat $(VIEW_LOGS)/views_model_$*.log
 
+# Sequential libraries whose clock gates keep their rising arc with SE at 1
+VIEW_SEQ_DIR  = $(BACKEND_BUILD)/views/seq_libs
+VIEW_SEQ_LIBS = $(foreach tag,SS FF,$(foreach vt,RVT LVT SLVT,asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+$(VIEW_SEQ_DIR)/clock_gates.txt: $(FLOW_DIR)/scripts/clock_gate_libs.py
+	mkdir -p $(VIEW_SEQ_DIR)
+	$(PYTHON) $< --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(VIEW_SEQ_DIR) $(VIEW_SEQ_LIBS) > $@.part
+	mv $@.part $@
+
 # Stand-alone constraints of each mode and corner, with the mean clock arrival
 # measured on the released layout. The port slack under the reference pins
 # goes to the back-end folder as the reference of the netlist check.
 $(VIEWS_BUILD)/%.sdc: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN_TOP).spef \
-    $(FLOW_DIR)/scripts/views_sdc.tcl scripts/view_ports.tcl $(VIEW_SCRIPTS) $(FLOW_DIR)/constraints/shift.sdc
-	$(call run_view,$<,views_sdc_$*,views_sdc.tcl,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+    $(FLOW_DIR)/scripts/views_sdc.tcl scripts/view_ports.tcl $(VIEW_SCRIPTS) $(FLOW_DIR)/constraints/shift.sdc \
+    $(VIEW_SEQ_DIR)/clock_gates.txt
+	$(call run_view,$<,views_sdc_$*,views_sdc.tcl,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SEQ_DIR=$(VIEW_SEQ_DIR))
 
 # -----------------------------------------------------------------------------
 # Read-back checks
@@ -110,9 +119,9 @@ views-check-netlist: $(NETLIST_CHECKS)
 views-check-liberty: $(LIBERTY_CHECKS)
 
 $(VIEWS_CHECK)/netlist_%.txt: $(VIEWS_BUILD)/%.sdc $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(DESIGN_TOP).spef \
-    $(VIEWS_CHECK)/signoff_slack.txt scripts/read_views_netlist.tcl scripts/view_ports.tcl
+    $(VIEWS_CHECK)/signoff_slack.txt scripts/read_views_netlist.tcl scripts/view_ports.tcl $(VIEW_SEQ_DIR)/clock_gates.txt
 	mkdir -p $(VIEWS_CHECK)
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS_BUILD) \
+	SEQ_DIR=$(VIEW_SEQ_DIR) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS_BUILD) \
 	  EXPECTED=$(VIEWS_CHECK)/signoff_slack.txt REFERENCE=$(BACKEND_BUILD)/views/$*.ports \
 	  PORTS=$(VIEWS_CHECK)/netlist_$*.ports PORT_SLACK=$(VIEWS_CHECK)/netlist_$*.port_slack TOLERANCE_PS=$(NETLIST_TOLERANCE_PS) RESULT=$@.part \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/read_views_netlist.tcl \

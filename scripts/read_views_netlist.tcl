@@ -30,12 +30,14 @@ proc main {} {
   # ---------------------------------------------------------------------------
   # Views
   # ---------------------------------------------------------------------------
+  # The clock gates come without the SE condition of their falling arc,
+  # which would leave the gated registers unclocked in the shift mode.
   foreach vt {RVT LVT SLVT} {
     foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                    OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                    SEQ_${vt}_${tag}_nldm_220123.lib] {
+                    OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
       read_liberty $lib_dir/asap7sc7p5t_$file
     }
+    read_liberty $::env(SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   read_liberty $lib_dir/fakeram_256x64.lib
 

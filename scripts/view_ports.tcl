@@ -77,18 +77,25 @@ proc view_ports::write_table {rows file} {
   close $out
 }
 
-proc view_ports::read_table {file} {
+# Rows of a table written above, keyed by their first field, with the
+# fields from the second to the last kept.
+proc view_ports::read_rows {file width kind} {
   set table {}
   set in [open $file]
   gets $in
   while {[gets $in line] >= 0} {
     set fields [split $line \t]
-    if {[llength $fields] != 6} { error "$file: cannot read line: $line" }
-    dict set table [lindex $fields 0] [lrange $fields 1 3]
+    if {[llength $fields] != $width} { error "$file: cannot read line: $line" }
+    if {[dict exists $table [lindex $fields 0]]} { error "$file: [lindex $fields 0] is listed twice" }
+    dict set table [lindex $fields 0] [lrange $fields 1 end]
   }
   close $in
-  if {![dict size $table]} { error "$file holds no group" }
+  if {![dict size $table]} { error "$file holds no $kind" }
   return $table
+}
+
+proc view_ports::read_table {file} {
+  return [dict map {label fields} [read_rows $file 6 group] { lrange $fields 0 2 }]
 }
 
 # Compares measured rows with a table. Returns the number of misses and
@@ -169,19 +176,7 @@ proc view_ports::write_port_table {rows file} {
 }
 
 proc view_ports::read_port_table {file} {
-  set table {}
-  set in [open $file]
-  gets $in
-  while {[gets $in line] >= 0} {
-    set fields [split $line \t]
-    if {[llength $fields] != 5} { error "$file: cannot read line: $line" }
-    set port [lindex $fields 0]
-    if {[dict exists $table $port]} { error "$file: $port is listed twice" }
-    dict set table $port [lrange $fields 1 4]
-  }
-  close $in
-  if {![dict size $table]} { error "$file holds no port" }
-  return $table
+  return [read_rows $file 5 port]
 }
 
 # Compares the slack of each port with a table. Returns the number of

@@ -34,7 +34,13 @@ proc corner_libraries {tag vts} {
     lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
     lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    # Constraint sessions of the views read the clock gates without the SE
+    # condition, which would leave the gated registers unclocked in shift.
+    if {[info exists ::env(VIEW_SEQ_DIR)]} {
+      lappend files $::env(VIEW_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    } else {
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
   }
   return $files
 }

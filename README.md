@@ -54,18 +54,37 @@ the RTL freeze because of run 07's routed setup miss on the write path
 
 ## Releases
 
-Release 1.1 (tag `v1.1`) hands over the final database of run 15. It was
-built by one `make signoff` in a clean clone of commit 70c5dce. The commits
-after 70c5dce up to the tag add only the run record, the documents,
-`runs/signoff.csv` and the text of `signoff/pending` rows. The hand-off
-views are those of `make views` on that database, with figures in
-`doc/integration.rst`. Against release 1.0 it repairs the slew of the 2
-pins behind a hold buffer of the repair (`runs/15_release.rst`).
+Release 1.1 is commit 70c5dce, built by run 15. The final database and the
+hand-off views of `make views` on it are the release. The commits after it
+up to a664635 add only the run record, the documents, `runs/signoff.csv`
+and the text of `signoff/pending` rows, so a build of a664635 gives the same
+layout. Against release 1.0 it repairs the slew of the 2 pins behind a hold
+buffer of the repair (`runs/15_release.rst`).
 
-Release 1.0 (tag `v1.0`) handed over the final database of run 14, built in
-one clean clone through detailed routing at commit 382dd9b and from the
-repair stage on at commit 6a7e89d. Its sign-off was SIGNOFF OPEN with the
-slew of 2 pins at SS and the RTL proof open.
+Release 1.0 is the final database of run 14, built in one clean clone
+through detailed routing at commit 382dd9b and from the repair stage on at
+commit 6a7e89d. Its sign-off was SIGNOFF OPEN with the slew of 2 pins at SS
+and the RTL proof open.
+
+The next release changes the timing models (`doc/integration.rst`,
+section 1.3) and has not been built yet: the Liberty views are now a late
+and an early model for each corner, matched port by port to the block.
+
+## Running `make signoff`
+
+`make signoff` builds from synthesis to the view read-backs with 12 threads
+(`THREADS`). Run 15 took 2 h 55 min on a machine with 15 cores. A repeat of
+run 15 from a clean clone of a664635 on another machine of the same kind
+took 6 h 13 min, with 8,486 s of detailed routing against 3,770 s, and
+repeated every figure of the table above that the run produces. On the machine of run 17, global
+placement took 1,212 s against run 15's 379 s, so a whole run there would
+take about 9 h. Detailed routing and the two repair rounds on the routed
+database took 61% of run 15.
+
+The sign-off check `lock` compares the limits files with the specification's
+locked copies. It runs only where those copies lie beside the clone, as on
+the build machine of the release runs, and reports N/A elsewhere. The target
+exits 2 while any project check listed in `signoff/pending` fails.
 
 ## Documents
 
@@ -97,8 +116,8 @@ Rumur (Debian package `rumur`), which it installs when it is missing.
 | `make model` | Murphi models of the dispatcher and the search for the arbiter's longest waits (outside CI, about fifteen minutes) |
 | `make synth floorplan place` | front end of the flow |
 | `make cts route eco finish` | back end of the flow to GDS, with repair on the routed database |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of each mode and corner |
-| `make views-check` | reads the views back and compares their slack with sign-off's and the block's (`doc/integration.rst`, section 1.3) |
+| `make views` | hand-off views: GDS, LEF, late and early Liberty models at SS and FF, netlist, SPEF, stand-alone SDC of each mode and corner |
+| `make views-check` | reads the views back and compares their slack with sign-off's and the block's, port by port for the models, and shows that the model check fails on an optimistic arc (`doc/integration.rst`, section 1.3) |
 | `make checks` | the project's own layout, scan stitch, scan shift and four-state checks; all run, and the target fails at the end if any failed |
 | `make signoff` | the whole flow from a clean checkout and the full sign-off |
 
