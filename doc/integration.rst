@@ -249,21 +249,18 @@ run 15, taken from those comments, are listed below in ps.
 The rows without a clock name are those of ``clk``. In the functional mode
 the mean arrival of ``clk`` that the sessions measured equals that of
 sign-off's clock checks in run 15 (309.7 ps at SS, 186.0 ps at FF). In the
-shift mode the sessions measured it 17.2 ps lower at SS (292.532 ps) and
-10.8 ps lower at FF (175.204 ps), so the shift rows name other registers.
-The cause is the kit's clock gate model. Its falling arc from ``CLK`` to
-``GCLK`` has the condition ``(ENA) + (!ENA * SE)``, and its rising arc has
-none. With ``scan_en`` held at 1 the condition is true, and OpenSTA then
-disables the arc set without a condition between the same pins, so the
-10,203 registers behind the clock gates get no rising clock. The session
-that writes the files takes the mean over the free registers only. Sign-off
-reads the sequential libraries with that condition removed, keeps the gated
-registers, and in run 13 chose the functional registers in the shift mode
-as well. In run 15 the early arrivals of the shift files are 15.4 ps (SS)
-and 10.1 ps (FF) below those of the functional files, which moves the hold
-slack of every core port in the shift mode by that amount, in opposite
-directions for inputs and outputs. Shift timing in OpenSTA with the kit's libraries also leaves
-the gated registers untimed (section 1.3).
+shift mode of run 15 the sessions measured it 17.2 ps lower at SS
+(292.532 ps) and 10.8 ps lower at FF (175.204 ps), so the shift rows name
+other registers. The sessions read the kit's clock gate model, which in the
+shift mode leaves the 10,203 registers behind the clock gates without a
+rising clock (section 1.3), and took the mean over the free registers only.
+Sign-off keeps the gated registers and chose the functional registers in
+the shift mode as well (run 13). The early arrivals of run 15's shift files
+are therefore 15.4 ps (SS) and 10.1 ps (FF) below those of the functional
+files, which moves the hold slack of every core port in the shift mode by
+that amount, in opposite directions for inputs and outputs. Since run 17 the
+sessions read the clock gates without the condition that causes this
+(section 1.3).
 
 The SDC files propagate the clocks and set the derates. Sign-off also times
 recovery, removal and clock gating checks, which the read-back of
@@ -324,103 +321,73 @@ against its full sign-off (``make views-check``, ``build/signoff/full``).
 Every port group agrees with the reference pins within 0.001 ps in both
 modes and corners. The script also counts the registers that a clock
 reaches on one edge only, as a miss, because their checks would otherwise
-drop out of the worst slack unseen. In the shift mode these are the 10,203
-registers behind the clock gates (section 1.2), so the shift read-back
-misses at both corners, and its worst hold slack leaves them out. A trial
-session on run 13's data that read sign-off's copies of the sequential
-libraries and the functional arrivals matched every hold endpoint of the
-shift mode with sign-off's within 0.001 ps at both corners, so the
-difference lies in the clock gate model alone. An integrator who times the
-shift mode in OpenSTA needs a clock gate model whose rising arc stays
-enabled with ``SE`` at 1.
+drop out of the worst slack unseen. In run 15 it read the kit's sequential
+libraries, and in the shift mode these were the 10,203 registers behind the
+clock gates (section 1.2), so the shift read-back missed at both corners,
+and its worst hold slack left them out.
 
-``scripts/read_views_liberty.tcl`` instantiates the macro by its timing model
-in a wrapper with the same ports, reads the functional SDC of the corner and
-compares the worst setup and hold slack of each port group with the netlist's
-of the same constraints within 5 ps. Constraints that name cells inside the
-block find nothing in the wrapper and are left out (the disabled reset arcs
-and the bank derates). The reset bounds (``set_max_delay 1250
--ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``) are applied at
-the macro's pins of those ports instead, which covers the same paths
-because those ports reach only the reset synchronizers with ``test_mode``
-at 0. A setup arc of a timing model credits the capture clock's latency,
-which the bound ignores, so the view writer takes the arcs of these two
-ports from a second model written with ideal clocks. An SoC must bound both
-ports in the same way at the macro's pins, since without the bound their
-arcs are pessimistic by about the latency. The global derates apply to the
-model's delay arcs. The results for run 15, equal to those of run 14, are
+The kit's ICG cells give their falling ``CLK`` to ``GCLK`` arc the
+condition ``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 it is true, and
+OpenSTA then disables the rising arc, which has no condition. An integrator
+who times the shift mode in OpenSTA must read the sequential libraries with
+that ``when`` (and its ``sdf_cond``) removed from the ICG cells, which
+changes no arc of the function. ``flow/scripts/clock_gate_libs.py`` writes
+such copies at run time, 10 arcs a file, and since run 17 the sessions of
+the stand-alone constraints and the netlist read-back read them. In the
+trial of run 17 (placement estimates, ``runs/17_timing_models.rst``) the
+shift read-back then counted no register reached by one edge, and its hold
+equalled the functional hold at both corners, as sign-off reads it. The
+functional figures did not change.
+
+``scripts/read_views_liberty.tcl`` instantiates the macro in a wrapper with
+the same ports, reads the late model with ``-max`` and the early model with
+``-min``, reads the functional SDC of the corner and compares the setup and
+hold slack of every port with the netlist's of the same constraints. The
+tolerance is 1 ps. The generator leaves no port more than 0.01 ps from the
+block, the Liberty tables keep five decimals, and the session that writes
+the SDC and the netlist read-back agree on every port group within
+0.001 ps (run 15), so a difference of 1 ps means a fault and not rounding.
+Constraints that name cells inside the block find nothing in the wrapper
+and are left out (the disabled reset arcs and the bank derates). The reset
+bounds (``set_max_delay 1250 -ignore_clock_latency`` from ``rst_n`` and
+``ring_rst_n``) are applied at the macro's pins of those ports instead,
+which covers the same paths because those ports reach only the reset
+synchronizers with ``test_mode`` at 0. A setup arc of a timing model
+credits the capture clock's latency, which the bound ignores, so the view
+writer takes the raw arcs of these two ports from a second model written
+with ideal clocks. An SoC must bound both ports in the same way at the
+macro's pins, since without the bound their arcs are pessimistic by about
+the latency. The global derates of the SDC apply to the models' delay arcs
+in the wrapper, and the offsets include them, so an SoC that applies its
+own derates to the macro counts them twice, which is pessimistic.
+
+``make views-check`` then reads a late model of SS in which the setup arc
+of the input with the least setup slack is made 20 ps optimistic
+(``scripts/model_fault.py``), and fails unless the read-back fails on that
+port. In the trial of run 17 both models passed at SS and FF with no port
+more than 0.002 ps from the netlist, and the faulty model failed on
+``axi_wready``. Those models came from placement estimates, so no figure
+of them is a figure of a release.
+
+Release 1.1 was handed over with one model of ``write_timing_model`` for
+each corner. Its read-back in run 15 compared each port group's worst slack
+with the netlist's within 5 ps. The results, equal to those of run 14, are
 listed below, in ps, as the difference of the model's slack from the
 netlist's (positive is optimistic).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Port group
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - ``axi_inputs``
-     - 31.0
-     - 21.0
-     - 21.0
-     - 9.4
-   * - ``axi_outputs``
-     - 11.2
-     - 5.9
-     - 2.0
-     - 6.0
-   * - ``irq``
-     - 11.3
-     - 169.8
-     - 2.0
-     - 109.1
-   * - ``core_controls``
-     - -2.1
-     - 21.7
-     - -0.3
-     - 9.2
-   * - ``scan_out[*]``
-     - 9.2
-     - 9.6
-     - 1.1
-     - 8.1
-   * - ``ring_inputs``
-     - 21.4
-     - 9.0
-     - 12.6
-     - 4.2
-   * - ``ring_outputs``
-     - 6.4
-     - 7.3
-     - 2.5
-     - 4.0
-   * - ``ring_controls``
-     - -0.2
-     - 10.8
-     - 2.4
-     - 5.6
-
-The check fails at SS on 14 of the 16 figures and at FF on 8 of them. The
-reset groups' setup agrees since the reset ports take their arcs from the
-ideal-clock model. The models are optimistic at every port group. The causes below were
-found in trial sessions on run 13's data. ``write_timing_model`` leaves out
-every timing derate: a model written with derates of 2.0 and 0.5 came out
-identical to one written with 1.05 and 0.95. The setup and hold arcs of the
-input groups therefore carry no on-chip variation, and with the derates
-removed on both sides the input groups agreed within 4.5 ps at SS and
-1.4 ps at FF. The model keeps one arc for each output, built from the late
-path. At ``irq`` the late path starts at the core reset synchronizer
-(``u_core_reset/stage2_reg``, 693 ps at SS) and the early one at
-``u_regs/irq_reg`` (431 ps), which gives the large hold difference, and at
-the other outputs the early clock latency of the launching register lies
-about 8.5 ps below the late one. The views are written without driving
-cells, so every input port, ``clk`` included, switches in 0 ps, and the
-first clock buffer is 6.6 ps faster than in the block, which accounts for
-most of the output setup difference at SS. Until the models carry these
-effects, port timing at the SoC level must be taken from the netlist and
-SPEF, or the models' slack reduced by the differences above.
+That check failed at SS on 14 of the 16 figures and at FF on 8 of them.
+The causes are those that the late and early models correct (section 1.2).
+``write_timing_model`` leaves out every timing derate: a model written with
+derates of 2.0 and 0.5 came out identical to one written with 1.05 and
+0.95 (trial sessions on run 13's data). At ``irq`` the late path starts at
+the core reset synchronizer (``u_core_reset/stage2_reg``, 693 ps at SS) and
+the early one at ``u_regs/irq_reg`` (431 ps), which gives the large hold
+difference, and at the other outputs the early clock latency of the
+launching register lies about 8.5 ps below the late one. Every port, ``clk``
+included, switched in 0 ps, and the first clock buffer was 6.6 ps faster
+than in the block. An SoC that uses the models of release 1.1 must take
+port timing from the netlist and SPEF, or reduce the models' slack by the
+differences above.
 
 2. Pins by edge
 ===============
@@ -1046,8 +1013,9 @@ figures is listed below.
      - From the routed and repaired layout.
    * - Read-back slack
      - Run 15, ``make views-check`` against ``build/signoff/full``
-       (section 1.3)
-     - The shift hold at SS and FF and the Liberty check miss.
+       (section 1.3); run 17, the late and early models and the clock gate
+       copies on placement estimates
+     - In run 15 the shift hold at SS and FF and the Liberty check miss.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
      - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand
@@ -1069,3 +1037,8 @@ corner (+46.2 ps of setup at SS, +3.9 ps of hold at FF), and slew (worst
 against 60 ps), routing, DRC, LVS, power and IR pass. The project's clock
 skew check (90.3 ps at SS against 62.5 ps) and the view read-backs of
 section 1.3 fail and stand in ``signoff/pending``.
+
+Run 17, a build of commit 038667a on a slower machine of the same kind,
+tried the late and early models and the clock gate copies of section 1.3 on
+placement estimates. Its layout is not a release, and the views of release
+1.1 remain those of run 15.

@@ -160,6 +160,14 @@ produce the figure.
      - -
      - -
      - -
+   * - 17
+     - global routing (038667a), timing models on the clock tree database
+     - 39.7
+     - 0.0
+     - 5.0
+     - 0
+     - -
+     - -
 
 2. Run Records
 ==============
@@ -233,3 +241,8 @@ followed and the figures before and after.
      - ``16_lockup_latch_probe.rst``
      - RTL proof with the lockup latch bypassed or removed fails in the same
        way; chain plan kept, fourth attempt on the pending row
+   * - 17
+     - ``17_timing_models.rst``
+     - Late and early Liberty models matched port by port, a port-by-port
+       read-back with a fault model, clock gate copies for the shift
+       read-back; tried on placement estimates
