@@ -5,12 +5,12 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 BUILD        ?= build
-CONFIG       := signoff/hillstar_mxu.toml
+CONFIG       ?= signoff/hillstar_mxu.toml
 THREADS      ?= 12
 
 export TMPDIR := /tmp
 
-.PHONY: all test test-function test-flow unit lint cases model signoff signoff-checks clean
+.PHONY: all test test-function test-flow unit lint cases model signoff signoff-900 signoff-checks clean
 
 all: test
 
@@ -75,3 +75,21 @@ signoff:
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	exit $$status
+
+# The 900 MHz grade, level hillstar_mxu_900: the same RTL, stages and checks
+# at the grade's period (flow/constraints/grade_900.sdc), in a build folder
+# of its own, signed off on its own configuration. The folders and the
+# period file are given on the command line, since this make exports the
+# 800 MHz block's values to the one it starts.
+GRADE_900 = GRADE=900 GRADE_SDC=$(FLOW_DIR)/constraints/grade_900.sdc BUILD=$(BUILD)/900 \
+            FLOW_BUILD=$(BUILD)/900/flow BACKEND_BUILD=$(BUILD)/900/backend \
+            VIEWS_BUILD=$(BUILD)/900/views SIGNOFF_OUT=$(BUILD)/900/signoff/full \
+            CONFIG=signoff/hillstar_mxu_900.toml
+
+signoff-900:
+	$(MAKE) signoff $(GRADE_900)
+
+# A grade's design description: design.json at the grade's core period
+$(BUILD)/design.json: design.json scripts/grade_design.py $(GRADE_SDC)
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/grade_design.py design.json $(CLOCK_PERIOD_PS) $@

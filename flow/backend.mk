@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 FLOW_DIR      ?= flow
-FLOW_BUILD    ?= build/flow
-BACKEND_BUILD ?= build/backend
-VIEWS_BUILD   ?= build/views
-SIGNOFF_OUT   ?= build/signoff/full
+BUILD         ?= build
+FLOW_BUILD    ?= $(BUILD)/flow
+BACKEND_BUILD ?= $(BUILD)/backend
+VIEWS_BUILD   ?= $(BUILD)/views
+SIGNOFF_OUT   ?= $(BUILD)/signoff/full
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 PYTHON        ?= python3
@@ -62,7 +63,7 @@ export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 
 BACKEND_SCRIPTS = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
                   $(FLOW_DIR)/scripts/wire_rc.tcl \
-                  $(FUNC_SDC)
+                  $(FUNC_SDC) $(GRADE_SDC)
 
 # Each stage appends its wall time to stage_times.txt and keeps its own log.
 # Errors of a Tcl script reach only stderr, so the log takes both streams.
@@ -139,7 +140,8 @@ checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(
 	@failed=""; \
 	$(OPENROAD) -python -exit -no_init scripts/check_layout.py \
 	  --odb $(FLOW_BUILD)/final.odb --timing $(BACKEND_BUILD)/reports/6_final_clocks.rpt \
-	  --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --settings $(FLOW_DIR)/settings || failed="$$failed layout"; \
+	  --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --settings $(FLOW_DIR)/settings \
+	  --clocks clk:$(CLOCK_PERIOD_PS),ring_clk:20000 || failed="$$failed layout"; \
 	$(OPENROAD) -python -exit -no_init scripts/check_scan_stitch.py \
 	  --before $(FLOW_BUILD)/global_place.odb --after $(FLOW_BUILD)/stitch.odb || failed="$$failed stitch"; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VIEWS_BUILD)/$(DESIGN_TOP).v \
@@ -154,5 +156,10 @@ checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(
 # SIGNOFF_FLAGS = --record writes runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(FLOW_BUILD)/final.gds
-	signoff run signoff/hillstar_mxu.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+# The configuration of the grade: signoff/hillstar_mxu.toml at 800 MHz,
+# signoff/hillstar_mxu_900.toml with its design description at 900 MHz
+CONFIG ?= signoff/hillstar_mxu.toml
+GRADE_DESIGN = $(if $(filter 900,$(GRADE)),$(BUILD)/design.json)
+
+signoff-run: $(FLOW_BUILD)/final.gds $(GRADE_DESIGN)
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -5,7 +5,8 @@
 FLOW_DIR     ?= flow
 include $(FLOW_DIR)/settings
 
-FLOW_BUILD   ?= build/flow
+BUILD        ?= build
+FLOW_BUILD   ?= $(BUILD)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_DIR      ?= rtl
 RTL_FILES    ?= $(RTL_DIR)/mxu_pkg.sv $(filter-out $(RTL_DIR)/mxu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -15,7 +16,14 @@ PYTHON       ?= python3
 FLOW_SDC     ?= $(FLOW_DIR)/constraints/func.sdc
 KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
 
-export FLOW_DIR FLOW_BUILD PLATFORM_DIR RTL_FILES DESIGN_TOP MXU_LANES CLOCK_PERIOD_PS THREADS
+# The grade's core clock period, read from its one definition
+GRADE_SDC    ?= $(FLOW_DIR)/constraints/grade_$(GRADE).sdc
+CLOCK_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9][0-9]*\)$$/\1/p' $(GRADE_SDC))
+ifeq ($(words $(CLOCK_PERIOD_PS)),0)
+  $(error no "set core_period" line in $(GRADE_SDC))
+endif
+
+export FLOW_DIR FLOW_BUILD PLATFORM_DIR RTL_FILES DESIGN_TOP MXU_LANES CLOCK_PERIOD_PS THREADS GRADE_SDC
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY FLOW_SDC
 
 # Each stage appends its wall time to stage_times.txt
@@ -52,7 +60,7 @@ $(FLOW_BUILD)/guided.odb: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/scripts/place_guide
 	$(STAGE_TIME) $(OPENROAD) -python -exit -log $(FLOW_BUILD)/place_guides.log $(FLOW_DIR)/scripts/place_guides.py
 
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/guided.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/open_stage.tcl \
-    $(FLOW_DIR)/scripts/wire_rc.tcl $(FLOW_SDC)
+    $(FLOW_DIR)/scripts/wire_rc.tcl $(FLOW_SDC) $(GRADE_SDC)
 	$(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/global_place.log $(FLOW_DIR)/scripts/global_place.tcl
 
 $(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_DIR)/scripts/scan_stitch.py

@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 FLOW_DIR      ?= flow
-FLOW_BUILD    ?= build/flow
-BACKEND_BUILD ?= build/backend
-VIEWS_BUILD   ?= build/views
-SIGNOFF_OUT   ?= build/signoff/full
+BUILD         ?= build
+FLOW_BUILD    ?= $(BUILD)/flow
+BACKEND_BUILD ?= $(BUILD)/backend
+VIEWS_BUILD   ?= $(BUILD)/views
+SIGNOFF_OUT   ?= $(BUILD)/signoff/full
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD      ?= openroad
 STA           ?= sta
@@ -23,7 +24,7 @@ VIEW_MODES     ?= func shift
 VIEW_CORNERS   ?= slow fast
 VIEW_SCRIPTS    = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
                   $(FLOW_DIR)/scripts/wire_rc.tcl \
-                  $(FLOW_DIR)/constraints/func.sdc
+                  $(FLOW_DIR)/constraints/func.sdc $(GRADE_SDC)
 
 # Sign-off run whose slack the netlist check reproduces
 VIEWS_SIGNOFF  ?= $(SIGNOFF_OUT)/report.json

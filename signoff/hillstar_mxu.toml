@@ -1,28 +1,22 @@
 # ------------------------------------------------------------------
-# hillstar_mxu.toml  Hillstar-MXU sign-off configuration
+# hillstar_mxu.toml  Hillstar-MXU 800 MHz block sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/hillstar_mxu.limits.toml"
+include = ["signoff/hillstar_mxu.limits.toml", "signoff/hillstar_mxu.common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
+# The grade's file gives the core clock period that both modes take.
 
 [[mode]]
 name = "func"
-sdc  = ["flow/constraints/func.sdc"]
+sdc  = ["flow/constraints/grade_800.sdc", "flow/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/constraints/shift.sdc"]
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name = "fakeram_256x64"
+sdc  = ["flow/constraints/grade_800.sdc", "flow/constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
 # Built views
@@ -32,78 +26,3 @@ name = "fakeram_256x64"
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
-
-# ------------------------------------------------------------------
-# Netlist structure
-# ------------------------------------------------------------------
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_ring"]
-reason = "Lockup latch of scan chain 7 between its ring_clk flip-flops and the clk flip-flops that follow."
-
-[[allow]]
-what   = "constant_output"
-names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
-          "axi_araddr[36]", "axi_araddr[37]", "axi_araddr[38]", "axi_araddr[39]",
-          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
-          "axi_awaddr[36]", "axi_awaddr[37]", "axi_awaddr[38]", "axi_awaddr[39]",
-          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
-          "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "Bursts start on 16-byte beats below a 64 GiB window and last at most 16 beats, so these address and length bits are always zero."
-
-# ------------------------------------------------------------------
-# Scan, added after synthesis
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "Scan flip-flops are substituted and stitched by the flow after synthesis."
-
-# ------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
-modes  = ["func"]
-reason = "Core reset, asserted asynchronously and released through a two-stage synchronizer on clk."
-
-[[crossing]]
-scheme = "reset"
-from   = ["ring_rst_n"]
-to     = ["u_ring_reset.stage1_reg", "u_ring_reset.stage2_reg", "u_ring_reset_core.stage1_reg", "u_ring_reset_core.stage2_reg"]
-modes  = ["func"]
-reason = "Ring reset, released through one synchronizer on ring_clk for the node and one on clk for the core registers."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.status_toggle_reg", "u_ring.status_taken_reg", "u_ring.write_toggle_reg"]
-reason = "Toggles of the status and register-write handshakes, each into a two-stage synchronizer in the other domain."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.status_word[*]_reg"]
-to     = ["u_ring.status[*]_reg"]
-reason = "The status word is held while its toggle crosses, and the ring node captures it on the synchronized toggle."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.write_data[*]_reg", "u_ring.write_index[*]_reg"]
-to     = ["u_regs.acknowledged[*]_reg", "u_regs.errors[*]_reg", "u_regs.irq_reg"]
-reason = "Register writes are held for a ring cycle after their toggle, and the core applies them on the synchronized toggle."
-
-# ------------------------------------------------------------------
-# Four-lane build, product run only
-# ------------------------------------------------------------------
-
-[[extra_bench]]
-top       = "hillstar_mxu_tb"
-files     = ["tb/mxu_axi_memory.sv", "tb/mxu_ring_driver.sv", "tb/hillstar_mxu_tb.sv"]
-defines   = ["MXU_LANES=4"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=workload"]

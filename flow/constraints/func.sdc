@@ -1,12 +1,14 @@
 # -----------------------------------------------------------------------------
 # func.sdc  Functional mode constraints of hillstar_mxu
 # -----------------------------------------------------------------------------
-# Units are ps and fF.
+# Units are ps and fF. The core clock period, core_period, comes from the
+# grade's file (flow/constraints/grade_800.sdc or grade_900.sdc), read first.
+if {![info exists core_period]} { error "func.sdc: read a grade's period file first" }
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk      -period 1250  [get_ports clk]
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -108,7 +110,7 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # -----------------------------------------------------------------------------
 # test_mode also reaches ring_out_valid through the ring reset, so it is timed
 # against ring_clk. Its paths into the core fall under the crossing bound
-# below, 1250 ps including the 560 ps budget.
+# below, one core period including the 560 ps budget.
 set ring_controls [get_ports {ring_rst_n test_mode scan_in[7]}]
 set_input_delay {*}$ring_clock -max 560 $ring_controls
 set_input_delay {*}$ring_clock -min 0   $ring_controls
@@ -118,17 +120,17 @@ set_input_delay {*}$ring_clock -min 0   $ring_controls
 # -----------------------------------------------------------------------------
 # Ring to core data passes two-flop synchronizers and toggle handshakes, which
 # tolerate any delay shorter than one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The synchronizer's first stage may capture either value, so hold is not checked
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to ring data passes the same synchronizers in the other direction
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The synchronizer's first stage may capture either value, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Both resets assert the reset synchronizers asynchronously and are released
 # through them, so one core period bounds the paths to the reset pins.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
 # An asynchronous reset has no defined arrival relative to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]

@@ -1,7 +1,10 @@
 # -----------------------------------------------------------------------------
 # shift.sdc  Scan shift mode constraints of hillstar_mxu
 # -----------------------------------------------------------------------------
-# Units are ps and fF.
+# Units are ps and fF. The core clock period, core_period, comes from the
+# grade's file (flow/constraints/grade_800.sdc or grade_900.sdc), read first:
+# it bounds the crossings below.
+if {![info exists core_period]} { error "shift.sdc: read a grade's period file first" }
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -80,12 +83,12 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # Chain 7 passes from the ring flip-flops through a lockup latch into core
 # flip-flops. The latch holds the data for half a ring_clk period, and the
 # functional crossings are synchronizers, so one core period bounds them.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold across the lockup latch is ensured by its half-period transparency
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to ring data passes two-flop synchronizers
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The synchronizer's first stage may capture either value, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 

@@ -94,14 +94,17 @@ lvt_only
 # -----------------------------------------------------------------------------
 # The functional constraints leave scan_en and test_mode free in the flow, so
 # shift and capture paths are repaired along with functional ones.
-set func_sdc $::env(FUNC_SDC)
+# The grade's file gives the core clock period that they take.
+set grade_sdc $::env(GRADE_SDC)
+set func_sdc  $::env(FUNC_SDC)
 
 proc read_constraints {} {
-  global func_sdc
+  global grade_sdc func_sdc
+  read_sdc $grade_sdc
   read_sdc $func_sdc
 
   # Flow only: scan_en and test_mode are static in functional operation and
-  # timed at the 10 ns shift period in their own mode. Their 1.25 ns setup
+  # timed at the 10 ns shift period in their own mode. Their core-period setup
   # paths here would pull repair toward a fanout of every flip-flop.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

@@ -29,6 +29,7 @@ foreach command $queries {
   rename ::$command ::loose_$command
   interp alias {} ::$command {} strict_query $command
 }
+read_sdc $::env(GRADE_SDC)
 read_sdc $::env(FLOW_SDC)
 foreach command $queries {
   interp alias {} ::$command {}

@@ -29,6 +29,7 @@ file mkdir $views
 # Functional constraints on the extracted layout
 # -----------------------------------------------------------------------------
 set ::clock_tree_built 1
+read_sdc $grade_sdc
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
