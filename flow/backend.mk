@@ -132,6 +132,12 @@ layout-image: $(FLOW_BUILD)/final.gds
 layout-picture: $(FLOW_BUILD)/final.def
 	$(KLAYOUT_PY) $(FLOW_DIR)/scripts/snapshot.py $< $(FLOW_BUILD)/final_units.png
 
+# Setup endpoints under UNIT_SLACK_PS by unit, on the database of STAGE
+STAGE ?= 5_1_grt
+.PHONY: unit-slack
+unit-slack:
+	$(call run_stage,$(FLOW_BUILD)/$(STAGE).odb,unit_slack_$(STAGE),unit_slack.tcl)
+
 # -----------------------------------------------------------------------------
 # Layout and netlist checks
 # -----------------------------------------------------------------------------
