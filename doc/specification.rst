@@ -650,7 +650,7 @@ fabric. No shape of the block lies on a reserved track. The power grid has M1
 and M2 rails, M5 and M6 straps and M8 and M9 straps, whose M9 straps are the
 block's supply pins. Straps cross the banks' M4 supply stripes. Connections
 from M6 to M8 pass through M7 only on unreserved tracks. Cells are LVT, and
-timing repair may use SLVT for at most 32% of cells.
+timing repair may use SLVT for at most 32% of cells (section 10.4).
 
 10. Budgets
 ===========
@@ -736,6 +736,63 @@ the tree and broke the clock slew limit on its registers (run 12).
 Power is estimated at 40 mW, of which 24 mW are the banks at 3 mW each. The 2%
 IR budget (14 mV at 0.7 V) leaves room for a strap pitch of about 20 um on M8
 and M9.
+
+10.4 900 MHz grade
+------------------
+
+The 900 MHz grade (level ``hillstar_mxu_900``) is built from the same RTL,
+outline, pins, banks, power grid and reserved M7 tracks as the 800 MHz
+block, and its abstract is the same. Only the core clock period differs. It
+is the one variable ``core_period`` of a grade file, 1,250 ps in
+``flow/constraints/grade_800.sdc`` and 1,111 ps in
+``flow/constraints/grade_900.sdc``, which both modes' constraints, the
+synthesis target and the layout check read. The budgets that change with
+the period are given below. The port budgets keep their times, because the
+fabric's wire does not shorten with the core clock, so a port path has
+less of the cycle inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget at SS
+     - 800 MHz
+     - 900 MHz
+   * - Core period
+     - 1,250 ps
+     - 1,111 ps
+   * - Register to register path, after 35 ps of uncertainty and the 5% derate
+     - about 1,157 ps
+     - about 1,025 ps
+   * - Inside the block on an AXI4 or instruction port path (560 ps outside)
+     - 690 ps
+     - 551 ps
+   * - Crossings and reset release (one core period)
+     - 1,250 ps
+     - 1,111 ps
+   * - Clock skew (5% of the period)
+     - 62.5 ps
+     - 55.6 ps
+   * - Bank power in the IR and power checks
+     - 3 mW each
+     - 3.375 mW each
+
+The insertion limits of section 10.2 stay. Synthesis gives the same netlist
+at both periods, so the grade differs from the 800 MHz block in placement,
+the tree, repair buffers and threshold voltages only.
+
+Cells are LVT. The flip-flops, clock gates, clock buffers and hold buffers
+are always LVT. SLVT is taken only by setup repair (at the clock tree, at
+global routing and on the routed database), which changes only cells on
+paths that miss their target, so SLVT lands where the failing paths are.
+The layout check fails a build whose SLVT share exceeds 16% of the cells,
+half the allowance of 32%, so a build that needs more is stopped and its
+paths are read before any further use of the allowance. An SLVT cell leaks
+about 6.4 times as much as its LVT twin at SS (``BUFx2``: 71.3 against
+11.1 nW), so a thousand such swaps add about 0.06 mW of leakage at SS and
+about a seventh of that at TT, the power check's corner, which is small
+against the power and IR budgets. At global routing the grade took 482 SLVT cells
+(0.74%), against 218 (0.34%) at 800 MHz (run 18).
 
 11. Unit interfaces
 ===================

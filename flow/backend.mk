@@ -147,7 +147,7 @@ checks: $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(DESIGN_TOP).v $(VIEWS_BUILD)/$(
 	$(OPENROAD) -python -exit -no_init scripts/check_layout.py \
 	  --odb $(FLOW_BUILD)/final.odb --timing $(BACKEND_BUILD)/reports/6_final_clocks.rpt \
 	  --lef $(VIEWS_BUILD)/$(DESIGN_TOP).lef --settings $(FLOW_DIR)/settings \
-	  --clocks clk:$(CLOCK_PERIOD_PS),ring_clk:20000 || failed="$$failed layout"; \
+	  --clocks clk:$(CLOCK_PERIOD_PS),ring_clk:20000 --max-slvt-pct $(SLVT_LIMIT_PERCENT) || failed="$$failed layout"; \
 	$(OPENROAD) -python -exit -no_init scripts/check_scan_stitch.py \
 	  --before $(FLOW_BUILD)/global_place.odb --after $(FLOW_BUILD)/stitch.odb || failed="$$failed stitch"; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VIEWS_BUILD)/$(DESIGN_TOP).v \

@@ -168,6 +168,14 @@ produce the figure.
      - 0
      - -
      - -
+   * - 18
+     - global routing, 900 MHz grade at 1,111 ps (be82821)
+     - 36.5
+     - 0.0
+     - 3.6
+     - 0
+     - -
+     - 10,683
 
 2. Run Records
 ==============
@@ -246,3 +254,8 @@ followed and the figures before and after.
      - Late and early Liberty models matched port by port, a port-by-port
        read-back with a fault model, clock gate copies for the shift
        read-back; tried on placement estimates
+   * - 18
+     - ``18_grade_900_first_attempt.rst``
+     - 900 MHz grade: the flow aimed at 1,111 ps with the same settings
+       meets setup at global routing (+36.5 ps, no overflow); detailed
+       routing next

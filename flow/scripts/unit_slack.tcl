@@ -26,7 +26,7 @@ proc unit_of {pin} {
 
 # Worst path of each endpoint under the bound, at the slow corner
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-             -endpoint_path_count 1 -slack_max [expr {$bound * 1e-12}]]
+             -endpoint_path_count 1 -slack_max $bound]
 
 set pairs {}
 foreach path $paths {

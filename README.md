@@ -70,6 +70,19 @@ The next release changes the timing models (`doc/integration.rst`,
 section 1.3) and has not been built yet: the Liberty views are now a late
 and an early model for each corner, matched port by port to the block.
 
+## 900 MHz grade
+
+The 900 MHz grade, level `hillstar_mxu_900`, is the same RTL, outline, pins,
+banks and grid closed at a core period of 1,111 ps, for the same socket
+(specification, section 10.4). It is built by `make signoff-900` in
+`build/900` and signed off on `signoff/hillstar_mxu_900.toml`, which
+includes the grade's limits. It is not signed off and has not been routed
+in detail. Its first attempt, the flow aimed at 1,111 ps with the 800 MHz
+settings, met setup at global routing by +36.5 ps on the router's estimates,
+with hold met and no overflow (run 18). Its rows in `signoff/pending` are
+the RTL proof, which fails on the 800 MHz block with the same netlist and
+stitch, and the clock skew of the tree against the grade's 55.6 ps.
+
 ## Running `make signoff`
 
 `make signoff` builds from synthesis to the view read-backs with 12 threads
@@ -120,5 +133,7 @@ Rumur (Debian package `rumur`), which it installs when it is missing.
 | `make views-check` | reads the views back and compares their slack with sign-off's and the block's, port by port for the models, and shows that the model check fails on an optimistic arc (`doc/integration.rst`, section 1.3) |
 | `make checks` | the project's own layout, scan stitch, scan shift and four-state checks; all run, and the target fails at the end if any failed |
 | `make signoff` | the whole flow from a clean checkout and the full sign-off |
+| `make signoff-900` | the same for the 900 MHz grade (`hillstar_mxu_900`) in `build/900`, at the period of `flow/constraints/grade_900.sdc`, signed off on `signoff/hillstar_mxu_900.toml` |
+| `make unit-slack STAGE=5_1_grt` | setup endpoints by start and end unit, with the worst paths, on a stage's database (`GRADE=900` times it at 1,111 ps) |
 
 The test command is `make test`.
