@@ -1017,7 +1017,8 @@ figures is listed below.
        copies on placement estimates
      - In run 15 the shift hold at SS and FF and the Liberty check miss.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
-     - ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
+     - ``flow/constraints/grade_800.sdc`` (the core period),
+       ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand
      - Constraints.
    * - Power and static IR drop
@@ -1042,3 +1043,9 @@ Run 17, a build of commit 038667a on a slower machine of the same kind,
 tried the late and early models and the clock gate copies of section 1.3 on
 placement estimates. Its layout is not a release, and the views of release
 1.1 remain those of run 15.
+
+A 900 MHz grade of the block, ``hillstar_mxu_900``, is built from the same
+RTL, outline, pins, banks and supplies at a core period of 1,111 ps, with
+the port budgets of section 5.2 unchanged (Hillstar-MXU Specification,
+section 10.4). It has reached global routing only (run 18), and none of
+its views has been built, so nothing in these notes describes it yet.
