@@ -10,7 +10,7 @@ THREADS      ?= 12
 
 export TMPDIR := /tmp
 
-.PHONY: all test test-function test-flow unit lint cases model signoff signoff-900 signoff-checks clean
+.PHONY: all test test-function test-flow unit lint cases model signoff signoff-900 abstract-check-900 signoff-checks clean
 
 all: test
 
@@ -87,7 +87,14 @@ GRADE_900 = GRADE=900 GRADE_SDC=$(FLOW_DIR)/constraints/grade_900.sdc BUILD=$(BU
             CONFIG=signoff/hillstar_mxu_900.toml
 
 signoff-900:
-	$(MAKE) signoff $(GRADE_900)
+	status=0; \
+	$(MAKE) signoff $(GRADE_900) || status=1; \
+	$(MAKE) abstract-check-900 || status=1; \
+	exit $$status
+
+# The grade's abstract must equal the 800 MHz block's, which is built first
+abstract-check-900:
+	$(PYTHON) scripts/compare_abstracts.py $(BUILD)/views/$(DESIGN_TOP).lef $(BUILD)/900/views/$(DESIGN_TOP).lef
 
 # A grade's design description: design.json at the grade's core period
 $(BUILD)/design.json: design.json scripts/grade_design.py $(GRADE_SDC)

@@ -133,7 +133,7 @@ Rumur (Debian package `rumur`), which it installs when it is missing.
 | `make views-check` | reads the views back and compares their slack with sign-off's and the block's, port by port for the models, and shows that the model check fails on an optimistic arc (`doc/integration.rst`, section 1.3) |
 | `make checks` | the project's own layout, scan stitch, scan shift and four-state checks; all run, and the target fails at the end if any failed |
 | `make signoff` | the whole flow from a clean checkout and the full sign-off |
-| `make signoff-900` | the same for the 900 MHz grade (`hillstar_mxu_900`) in `build/900`, at the period of `flow/constraints/grade_900.sdc`, signed off on `signoff/hillstar_mxu_900.toml` |
+| `make signoff-900` | the same for the 900 MHz grade (`hillstar_mxu_900`) in `build/900`, at the period of `flow/constraints/grade_900.sdc`, signed off on `signoff/hillstar_mxu_900.toml`, and then `make abstract-check-900`, which fails unless the grade's LEF pins and obstructions equal those of the 800 MHz block built in `build` |
 | `make unit-slack STAGE=5_1_grt` | setup endpoints by start and end unit, with the worst paths, on a stage's database (`GRADE=900` times it at 1,111 ps) |
 
 The test command is `make test`.
