@@ -66,11 +66,12 @@ clean:
 
 # Every stage to GDS with the repair on the routed database, the hand-off
 # views, the project's own checks, the full sign-off and the read-back of
-# the views. Each part after the views runs, and the target fails at the end
+# the views. Each part after the GDS runs, and the target fails at the end
 # if any of them failed. It takes hours and runs outside CI.
 signoff:
-	$(MAKE) finish views
+	$(MAKE) finish
 	status=0; \
+	$(MAKE) -k views || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k views-check || status=1; \
