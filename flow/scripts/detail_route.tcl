@@ -23,7 +23,7 @@ if {$overflow && !$::env(ROUTE_WITH_OVERFLOW)} {
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
   -output_maze $::env(BACKEND_BUILD)/maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(ROUTE_PASSES) \
   -verbose 1
 
 # Antennas left by the router get diodes and one more routing pass
@@ -31,7 +31,7 @@ if {[check_antennas -report_file $reports/5_route_antennas_first.rpt]} {
   repair_antennas -ratio_margin 10
   detailed_route \
     -output_drc $reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(ROUTE_PASSES) \
     -verbose 1
 }
 check_antennas -report_file $reports/5_route_antennas.rpt

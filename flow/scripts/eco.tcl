@@ -96,8 +96,33 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
 }
 
+# Nets in the violations that the input's detailed route left are rebuilt
+# too. A violation that the router's last passes could not clear (runs 07
+# and 19) is then routed again from its guides.
+set input_stage [file rootname [file tail $::env(STAGE_INPUT)]]
+set drc_report $reports/${input_stage}_drc.rpt
+set violation_nets [dict create]
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "$drc_report: no net $name" }
+      if {![$net isSpecial]} { dict set violation_nets [$net getName] $net }
+    }
+  }
+  close $handle
+  puts "ECO nets in the routing violations of $input_stage: [dict size $violation_nets]"
+} else {
+  puts "ECO: no routing violation report of $input_stage ($drc_report)"
+}
+
 # Nothing to route: the database and parasitics pass on unchanged
-if {![llength $changed]} {
+if {![llength $changed] && ![dict size $violation_nets]} {
   puts "ECO cells changed: 0, database passed on unchanged"
   write_db $build/${stage}.odb
   file copy -force $::env(ECO_SPEF) $::env(BACKEND_BUILD)/${stage}.spef
@@ -143,6 +168,7 @@ dict for {name inst} $rebuilt {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+dict for {name net} $violation_nets { dict set touched $name $net }
 puts "ECO cells changed: [llength $changed], cells with rebuilt wires: [dict size $rebuilt], nets: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -191,7 +217,7 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 
 # tee runs its command without substitution, so the command is built first
 set route_command [list detailed_route -output_drc $reports/${stage}_drc.rpt \
-                     -droute_end_iter 64 -verbose 1]
+                     -droute_end_iter $::env(ROUTE_PASSES) -verbose 1]
 if {[catch {tee -variable route_log $route_command} message]} {
   set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] { set pin }]
   if {[llength $pins]} {
