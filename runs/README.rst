@@ -176,6 +176,14 @@ produce the figure.
      - 0
      - -
      - 10,683
+   * - 19
+     - detailed routing, stopped in pass 43 (release run of 2c89e8f)
+     - 39.7
+     - 0.0
+     - 5.0
+     - 0
+     - 1
+     - 10,639
 
 2. Run Records
 ==============
@@ -259,3 +267,8 @@ followed and the figures before and after.
      - 900 MHz grade: the flow aimed at 1,111 ps with the same settings
        meets setup at global routing (+36.5 ps, no overflow); detailed
        routing next
+   * - 19
+     - ``19_release_route_stall.rst``
+     - The release run of 2c89e8f repeats run 17's build and stalls in the
+       router's pass 43 on one violation; the router stops after 40 passes
+       and the repair stage routes the nets of remaining violations again

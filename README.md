@@ -67,8 +67,12 @@ commit 6a7e89d. Its sign-off was SIGNOFF OPEN with the slew of 2 pins at SS
 and the RTL proof open.
 
 The next release changes the timing models (`doc/integration.rst`,
-section 1.3) and has not been built yet: the Liberty views are now a late
-and an early model for each corner, matched port by port to the block.
+section 1.3): the Liberty views are now a late and an early model for each
+corner, matched port by port to the block. Its run of commit 2c89e8f
+(run 19) stopped in detailed routing, where the router held one violation
+from its pass 32 on and stalled in pass 43, so that release has not been
+built. The router now stops after 40 passes, and the repair stage routes
+the nets of any remaining violation again.
 
 ## 900 MHz grade
 
@@ -89,10 +93,12 @@ stitch, and the clock skew of the tree against the grade's 55.6 ps.
 (`THREADS`). Run 15 took 2 h 55 min on a machine with 15 cores. A repeat of
 run 15 from a clean clone of a664635 on another machine of the same kind
 took 6 h 13 min, with 8,486 s of detailed routing against 3,770 s, and
-repeated every figure of the table above that the run produces. On the machine of run 17, global
-placement took 1,212 s against run 15's 379 s, so a whole run there would
-take about 9 h. Detailed routing and the two repair rounds on the routed
-database took 61% of run 15.
+repeated every figure of the table above that the run produces. On the
+machines of runs 17 and 19, global placement took 1,212 s and 1,055 s
+against run 15's 379 s, so a whole run there takes about 9 h, more than one
+working session, and is resumed from the last stage whose line stands in
+`build/flow/stage_times.txt`. Detailed routing and the two repair rounds on
+the routed database took 61% of run 15.
 
 The sign-off check `lock` compares the limits files with the specification's
 locked copies. It runs only where those copies lie beside the clone, as on
