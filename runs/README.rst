@@ -184,6 +184,15 @@ produce the figure.
      - 0
      - 1
      - 10,639
+   * - 20
+     - second repair round on the routed database (release run of b064d1f,
+       resumed across a session stop; not finished)
+     - 54.7
+     - 0.0
+     - 2.9
+     - 0
+     - 1
+     - 10,659
 
 2. Run Records
 ==============
@@ -272,3 +281,9 @@ followed and the figures before and after.
      - The release run of 2c89e8f repeats run 17's build and stalls in the
        router's pass 43 on one violation; the router stops after 40 passes
        and the repair stage routes the nets of remaining violations again
+   * - 20
+     - ``20_release_run_b064d1f.rst``
+     - The release run of b064d1f, resumed across a session stop, reaches
+       the second repair round; one M3 spacing violation beside a VSS via
+       pad, 3 nm short of the rule, survives the router and the first
+       round

@@ -72,7 +72,12 @@ corner, matched port by port to the block. Its run of commit 2c89e8f
 (run 19) stopped in detailed routing, where the router held one violation
 from its pass 32 on and stalled in pass 43, so that release has not been
 built. The router now stops after 40 passes, and the repair stage routes
-the nets of any remaining violation again.
+the nets of any remaining violation again. The release run of that fix,
+commit b064d1f (run 20), has reached the second repair round on the routed
+database and is to be resumed from there. One M3 spacing violation, a
+wire 3 nm too close to a VSS via pad of the power grid, was left by the
+router and again, on another net of the same column, by the first repair
+round (`runs/20_release_run_b064d1f.rst`).
 
 ## 900 MHz grade
 
@@ -83,7 +88,8 @@ banks and grid closed at a core period of 1,111 ps, for the same socket
 includes the grade's limits. It is not signed off and has not been routed
 in detail. Its first attempt, the flow aimed at 1,111 ps with the 800 MHz
 settings, met setup at global routing by +36.5 ps on the router's estimates,
-with hold met and no overflow (run 18). Its rows in `signoff/pending` are
+with hold met and no overflow (run 18). A build of commit b064d1f
+repeated those figures through global routing (run 20, section 6). Its rows in `signoff/pending` are
 the RTL proof, which fails on the 800 MHz block with the same netlist and
 stitch, and the clock skew of the tree against the grade's 55.6 ps.
 
