@@ -50,6 +50,10 @@ ROUTED_ODB              ?= $(FLOW_BUILD)/5_4_slew.odb
 ECO_SPEF_DIR            ?=
 ECO_NEIGHBOUR_UM        ?= 0
 ECO_ROUTE_RETRIES       ?= 4
+# A routing violation against a supply shape moves the nearest cell of its
+# net by up to this many sites, if that cell lies within the reach (run 20).
+ECO_SUPPLY_REACH_UM     ?= 3
+ECO_SUPPLY_MOVE_SITES   ?= 8
 ECO_ACCESS_PINS         ?= $(FLOW_DIR)/eco_access_pins.txt
 ECO_SLEW_MARGIN_PERCENT ?= 0
 ECO_CAP_MARGIN_PERCENT  ?= 0
@@ -65,7 +69,7 @@ export FUNC_SDC BANK_CLOCK_PIN BANK_HALO_UM CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUS
 export SETUP_MARGIN_PS GRT_SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT CAP_MARGIN_PERCENT
 export ROUTE_PASSES HOLD_BUFFER_PERCENT GRT_ADJUSTMENT GRT_UPPER_ADJUSTMENT GRT_OVERFLOW_PASSES ROUTE_WITH_OVERFLOW
 export ECO_SPEF_DIR ECO_NEIGHBOUR_UM ECO_ROUTE_RETRIES ECO_ACCESS_PINS ECO_SLEW_MARGIN_PERCENT ECO_CAP_MARGIN_PERCENT
-export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SUPPLY_REACH_UM ECO_SUPPLY_MOVE_SITES
 
 BACKEND_SCRIPTS = $(FLOW_DIR)/scripts/backend_setup.tcl $(FLOW_DIR)/scripts/libraries.tcl \
                   $(FLOW_DIR)/scripts/wire_rc.tcl \
@@ -117,7 +121,7 @@ define run_eco
 	done; exit 1
 endef
 
-ECO_INPUTS = $(FLOW_DIR)/scripts/eco.tcl $(ECO_ACCESS_PINS) $(BACKEND_SCRIPTS)
+ECO_INPUTS = $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_violations.tcl $(ECO_ACCESS_PINS) $(BACKEND_SCRIPTS)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(ECO_INPUTS)
 	$(call run_eco,$<,5_3_eco,timing,$(BACKEND_BUILD)/5_route.spef)

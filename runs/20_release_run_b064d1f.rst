@@ -124,11 +124,30 @@ the lanes' area near x = 120 um, and the passes after pass 32 (pass 29 in
 the repair) did not move it.
 
 Rebuilding the net in the repair stage moved the violation along the
-strap instead of clearing it. A grid whose pads are centred on M3 tracks
-would leave no track 3 nm short of the rule. That changes the floorplan's
-grid and every stage after it, and it has not been tried.
+strap instead of clearing it. In the repair's route the wire is the M2 to
+M3 via of ``u_lanes/_02329_`` at (120.249, 61.605) um, above the ``QN``
+pin of ``u_lanes/g_c_slot[3].value[25]_reg``, whose M3 enclosure comes
+within 15 nm of the pad below it. A grid whose pads are centred on M3
+tracks would leave no track 3 nm short of the rule. That changes the
+floorplan's grid and every stage after it, and it has not been tried.
 
-6. 900 MHz Grade Through Global Routing
+6. Fix
+======
+
+The repair stage now also moves a cell for each violation between a
+signal net and a supply shape in its input's report: the cell of that net
+nearest the violation, if it lies within 3 um, moves along its row by the
+fewest whole sites (up to 8 either way) to a place where it overlaps no
+other cell (``flow/scripts/eco_violations.tcl``). Its pins and their
+access points then change, and its wires and those of its neighbours are
+rebuilt like those of any changed cell. On ``5_3_eco.odb`` with fillers
+removed, the script read the one violation, moved
+``u_lanes/g_c_slot[3].value[25]_reg`` by one site, and ``check_placement``
+passed. The report reader stopped, as it must, on a report naming a net
+that does not exist and on one with a violation without a box. The moved
+cell has not yet been routed.
+
+7. 900 MHz Grade Through Global Routing
 =======================================
 
 During this run's detailed routing the 900 MHz grade was built from the
@@ -144,16 +163,18 @@ beside another and do not stand for the machine. The build folder
 ``make signoff-900`` in this run's clone continues from detailed routing
 and ``make abstract-check-900`` finds both blocks' views.
 
-7. Open Items
+8. Open Items
 =============
 
 - The run is to be resumed from the second repair round: finishing, views,
   the project's checks, the sign-off with ``--record`` and the view
   read-backs have not run.
 - One M3 spacing violation beside a VSS via pad is left after both the
-  router and the first repair round (section 5). If the second round also
-  leaves one, the sign-off's ``drc`` and ``routing`` checks will show
-  whether the release misses on it.
+  router and the first repair round (section 5). The second round of this
+  run, at commit b064d1f, has no cell move. If it also leaves a violation,
+  the repair is to run again with the move of section 6, and the sign-off's
+  ``routing`` check, which holds the technology LEF's rules, would
+  otherwise fail on it.
 - DRT-1231 stopped the first attempt of each repair round on a scan pin
   that the round did not change, as in runs 12 and 14. Each costs one
   attempt, 15 to 20 minutes here.

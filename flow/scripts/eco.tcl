@@ -85,6 +85,26 @@ detailed_placement
 set_placement_padding -instances $moving_cells -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+# Nets in the violations that the input's detailed route left are rebuilt
+# too. A violation that the router's last passes could not clear (runs 07
+# and 19) is then routed again from its guides. A violation against a
+# supply shape also moves the nearest cell of its net (run 20), before the
+# changed cells are collected below.
+source $::env(FLOW_DIR)/scripts/eco_violations.tcl
+set input_stage [file rootname [file tail $::env(STAGE_INPUT)]]
+set drc_report $reports/${input_stage}_drc.rpt
+set violation_nets [dict create]
+if {[file exists $drc_report]} {
+  set violations [read_route_violations $block $drc_report]
+  foreach violation $violations {
+    foreach net [dict get $violation nets] { dict set violation_nets [$net getName] $net }
+  }
+  puts "ECO nets in the routing violations of $input_stage: [dict size $violation_nets]"
+  move_cells_off_supply_violations $block $violations $::env(ECO_SUPPLY_REACH_UM) $::env(ECO_SUPPLY_MOVE_SITES)
+} else {
+  puts "ECO: no routing violation report of $input_stage ($drc_report)"
+}
+
 # Wires of every net on a new, resized or moved cell are rebuilt, and so are
 # those of the cells beside them. The router keeps an untouched pin's old
 # access, which a new neighbour can block: detailed routing then stops with
@@ -94,31 +114,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
-}
-
-# Nets in the violations that the input's detailed route left are rebuilt
-# too. A violation that the router's last passes could not clear (runs 07
-# and 19) is then routed again from its guides.
-set input_stage [file rootname [file tail $::env(STAGE_INPUT)]]
-set drc_report $reports/${input_stage}_drc.rpt
-set violation_nets [dict create]
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources] " "] {
-      if {![string match net:* $source]} continue
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL"} { error "$drc_report: no net $name" }
-      if {![$net isSpecial]} { dict set violation_nets [$net getName] $net }
-    }
-  }
-  close $handle
-  puts "ECO nets in the routing violations of $input_stage: [dict size $violation_nets]"
-} else {
-  puts "ECO: no routing violation report of $input_stage ($drc_report)"
 }
 
 # Nothing to route: the database and parasitics pass on unchanged
