@@ -1,6 +1,6 @@
-==================================================
-Run 20: Release Run of b064d1f, up to the Repair
-==================================================
+===============================================
+Run 20: Release Run of b064d1f, up to the Views
+===============================================
 
 1. Purpose
 ==========
@@ -18,9 +18,9 @@ stopped at the start of detailed routing. The run was resumed in the next
 session on the same build folder with the same command, after checking that
 each stage database had its line in ``build/flow/stage_times.txt``. Make
 then started at detailed routing, the first stage without a database. This
-record covers the run up to the second repair round, which was running when
-the second session ended. The run is not finished, and no sign-off of it
-exists yet.
+record covers the run through finishing (fill and GDS). The views, the
+project's checks and the sign-off were running when the second session
+ended, and no sign-off of the run exists yet.
 
 2. Stage Times
 ==============
@@ -57,7 +57,10 @@ The times below, in seconds, come from ``build/flow/stage_times.txt``.
      - 923 (attempt 0, DRT-1231) and 5,961 (attempt 1)
    * - Repair on the routed database, second round (slew)
      - -
-     - 1,216 (attempt 0, DRT-1231); attempt 1 stopped by the session's end
+     - 1,216 (attempt 0, DRT-1231) and 3,203 (attempt 1)
+   * - Finishing (fill, GDS)
+     - -
+     - 438
 
 3. Global and Detailed Routing
 ==============================
@@ -103,8 +106,20 @@ hold at FF and +15.3 ps of hold at SS.
 
 The second round changed no cell and rebuilt the one net of that report.
 Its first attempt stopped after 1,216 s with DRT-1231 on
-``u_copy/g_buffer[2].value[244]_reg/SE``, and its second attempt was
-routing when the session ended.
+``u_copy/g_buffer[2].value[244]_reg/SE``. Its second attempt rebuilt the
+wires around that pin as well and routed to 0 violations::
+
+    0: 1,523   1: 349   2: 186   3: 33   4: 13   5: 13   6: 11   7: 0
+
+The slack after the round is that of the first round: +54.7 ps of setup
+at SS, +2.9 ps of hold at FF and +15.3 ps at SS, on the stage's own
+extraction. Finishing then wrote the GDS.
+
+.. figure:: images/20_units.png
+
+   Final layout of run 20 (``build/flow/final.def``, drawn by
+   ``make layout-picture``): standard cells coloured by unit, banks dark
+   grey.
 
 5. Cause of the Remaining Violation
 ===================================
@@ -166,15 +181,14 @@ and ``make abstract-check-900`` finds both blocks' views.
 8. Open Items
 =============
 
-- The run is to be resumed from the second repair round: finishing, views,
-  the project's checks, the sign-off with ``--record`` and the view
-  read-backs have not run.
+- The run is to be resumed after finishing: the views, the project's
+  checks, the sign-off with ``--record`` and the view read-backs have not
+  completed.
 - One M3 spacing violation beside a VSS via pad is left after both the
   router and the first repair round (section 5). The second round of this
-  run, at commit b064d1f, has no cell move. If it also leaves a violation,
-  the repair is to run again with the move of section 6, and the sign-off's
-  ``routing`` check, which holds the technology LEF's rules, would
-  otherwise fail on it.
+  run, at commit b064d1f and without the cell move of section 6, cleared
+  it, so the release layout does not rest on that move. The move has not
+  been routed in any run.
 - DRT-1231 stopped the first attempt of each repair round on a scan pin
   that the round did not change, as in runs 12 and 14. Each costs one
   attempt, 15 to 20 minutes here.

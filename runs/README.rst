@@ -185,13 +185,13 @@ produce the figure.
      - 1
      - 10,639
    * - 20
-     - second repair round on the routed database (release run of b064d1f,
-       resumed across a session stop; not finished)
+     - finishing, after two repair rounds (release run of b064d1f, resumed
+       across a session stop; views and sign-off not finished)
      - 54.7
      - 0.0
      - 2.9
      - 0
-     - 1
+     - 0
      - 10,659
 
 2. Run Records
@@ -284,6 +284,6 @@ followed and the figures before and after.
    * - 20
      - ``20_release_run_b064d1f.rst``
      - The release run of b064d1f, resumed across a session stop, reaches
-       the second repair round; one M3 spacing violation beside a VSS via
-       pad, 3 nm short of the rule, survives the router and the first
-       round
+       the GDS; one M3 spacing violation beside a VSS via pad, 3 nm short
+       of the rule, survives the router and the first repair round and is
+       cleared by the second; a cell move for such violations is added

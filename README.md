@@ -73,11 +73,11 @@ corner, matched port by port to the block. Its run of commit 2c89e8f
 from its pass 32 on and stalled in pass 43, so that release has not been
 built. The router now stops after 40 passes, and the repair stage routes
 the nets of any remaining violation again. The release run of that fix,
-commit b064d1f (run 20), has reached the second repair round on the routed
-database and is to be resumed from there. One M3 spacing violation, a
-wire 3 nm too close to a VSS via pad of the power grid, was left by the
-router and again, on another net of the same column, by the first repair
-round (`runs/20_release_run_b064d1f.rst`).
+commit b064d1f (run 20), has reached the GDS with no routing violation
+and is to be resumed from the views. One M3 spacing violation, a wire 3 nm
+too close to a VSS via pad of the power grid, was left by the router and
+again, on another net of the same column, by the first repair round, and
+the second round cleared it (`runs/20_release_run_b064d1f.rst`).
 
 ## 900 MHz grade
 
