@@ -18,8 +18,8 @@ stopped at the start of detailed routing. The run was resumed in the next
 session on the same build folder with the same command, after checking that
 each stage database had its line in ``build/flow/stage_times.txt``. Make
 then started at detailed routing, the first stage without a database. This
-record covers the run through finishing (fill and GDS). The views, the
-project's checks and the sign-off were running when the second session
+record covers the run through finishing (fill and GDS) and the views. The
+project's checks and the sign-off were to follow when the second session
 ended, and no sign-off of the run exists yet.
 
 2. Stage Times
@@ -162,7 +162,27 @@ passed. The report reader stopped, as it must, on a report naming a net
 that does not exist and on one with a violation without a box. The moved
 cell has not yet been routed.
 
-7. 900 MHz Grade Through Global Routing
+7. Views
+========
+
+The view sessions of ``make views`` ran on the final database, one corner
+a session (``build/backend/logs/view_times.txt``: 227 s for SS and 216 s
+for FF, 229 to 237 s for each functional SDC, 144 s for the shift SDC at
+SS). This is the first run of the late and early models on an extracted
+layout. The generator matched every port of the block within 0.002 ps in
+five rounds at each corner::
+
+    slow  round 1: largest difference 168.244 ps at irq
+          round 5: largest difference 0.002 ps at ring_in_data[2]
+    fast  round 1: largest difference 108.826 ps at irq
+          round 5: largest difference 0.002 ps at ring_in_valid
+
+No arc passes a bank, the reset pins ``rst_n`` and ``ring_rst_n`` take the
+arcs of the ideal-clock model, and the abstract has 931 M7 strips between
+the reserved tracks. The read-backs of these views had not run when the
+session ended, so no figure of them stands here.
+
+8. 900 MHz Grade Through Global Routing
 =======================================
 
 During this run's detailed routing the 900 MHz grade was built from the
@@ -178,12 +198,11 @@ beside another and do not stand for the machine. The build folder
 ``make signoff-900`` in this run's clone continues from detailed routing
 and ``make abstract-check-900`` finds both blocks' views.
 
-8. Open Items
+9. Open Items
 =============
 
-- The run is to be resumed after finishing: the views, the project's
-  checks, the sign-off with ``--record`` and the view read-backs have not
-  completed.
+- The run is to be resumed after the views: the project's checks, the
+  sign-off with ``--record`` and the view read-backs have not completed.
 - One M3 spacing violation beside a VSS via pad is left after both the
   router and the first repair round (section 5). The second round of this
   run, at commit b064d1f and without the cell move of section 6, cleared
