@@ -4,7 +4,7 @@ Hillstar-MXU Integration Notes
 
 Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
 ``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 13,143 scan
-flip-flops (run 15), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
+flip-flops (run 20), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
 50 MHz, and meets the SoC at an instruction port, an AXI4 manager port, an
 interrupt, the configuration ring and eight scan chains. The function of
 each port is specified in the Hillstar-MXU Interface Specification.
@@ -25,13 +25,14 @@ stage no longer recomputes it from the netlist. It was derived from the cell
 area of that netlist with scan flip-flops (8,618.7 um2) as the Hillstar-MXU
 Specification, section 9.1, describes, and gives a starting utilization of
 46.9% (run 03, ``build/flow/floorplan.rpt``). A SoC floorplan can plan with
-this size. Run 15, the build of release 1.1 (commit 70c5dce), routed the same
+this size. Run 20, the build of release 1.2 (commit b064d1f), routed the same
 outline and floorplan, and the views of section 1.2 come from that layout.
 The block is not signed off yet (section 8).
 
 The banks are placed as listed below (run 03, ``build/flow/place.odb``). The
 routed layouts of runs 13 and 15 (``build/flow/final.odb``) hold them at the
-same positions and orientations. Each position is the lower-left corner of the
+same positions and orientations, and the layout check of ``make checks``
+found them there in run 20. Each position is the lower-left corner of the
 bank's 16.720 x 42.000 um abstract.
 
 .. list-table::
@@ -90,7 +91,7 @@ bank's 16.720 x 42.000 um abstract.
 The hand-off views are written by ``make views`` from the routed layout after
 the repair on the routed database (``build/flow/final.odb``) into the
 directory ``build/views``. They are built files that are not kept in the
-repository. The views of release 1.1 come from run 15, whose sign-off meets
+repository. The views of release 1.2 come from run 20, whose sign-off meets
 setup and hold at every corner (section 8). The rules are in
 ``flow/views.mk``, which the top-level Makefile includes. The views are
 listed below.
@@ -172,6 +173,13 @@ the drivers and loads of the constraints (``BUFx4_ASAP7_75t_L`` on every
 input, 10 fF on every output). At other transitions and loads the tables
 carry the dependence that ``write_timing_model`` measured.
 
+In run 20 the generator met that bound in five rounds at each corner, and
+the largest remaining difference was 0.002 ps
+(``build/backend/logs/views_model_slow.log`` and ``views_model_fast.log``). The offsets it
+applied reach 31.1 ps on the setup arcs of the AXI inputs and 177.1 ps on
+the hold arc of ``irq`` at SS, as the header of
+``hillstar_mxu_slow_late.lib`` and ``hillstar_mxu_slow_early.lib`` lists.
+
 Release 1.1 was handed over with one model for each corner, written by
 ``write_timing_model`` alone (run 15). Its differences from the block are
 listed in section 1.3, and an SoC that uses it must reduce its port slack by
@@ -182,8 +190,8 @@ one density model. Sign-off extracts the layout once with the same rules and
 times SS, FF and TT on that one result. One SPEF therefore serves both
 corners. It is the extraction of the SS session. In run 07 its values
 equalled those of the sign-off extraction, from which it differed only in the
-hierarchy divider of its names. That comparison has not been repeated for
-run 13.
+hierarchy divider of its names. That comparison has not been repeated for a
+later run.
 
 The bank has a typical view only (0.7 V, 25 C), which is read at both
 corners with a derate of 10%. Every figure that rests on it is an estimate.
@@ -204,7 +212,7 @@ replace the reference pin. The late arrival is added to each max input delay
 and subtracted from each max output delay, and the early arrival likewise
 for the min delays. Each file names the register and the two arrivals in its
 comments, and says that it is generated and from what. The arrivals of
-run 15, taken from those comments, are listed below in ps.
+run 20, taken from those comments, are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -215,52 +223,39 @@ run 15, taken from those comments, are listed below in ps.
      - Register (clock pin)
      - Late
      - Early
-   * - func
+   * - func, shift
      - SS
-     - ``u_lanes/lane_feedback[11]_reg``
-     - 330.737
-     - 288.657
-   * - func
+     - ``u_divider/divisor_window[215]_reg``
+     - 330.502
+     - 287.333
+   * - func, shift
      - FF
-     - ``u_cache/u_read_adapter0/order_q2[0]_reg``
-     - 197.816
-     - 174.202
-   * - shift
-     - SS
-     - ``u_lanes/collect_phase[10]_reg``
-     - 311.838
-     - 273.220
-   * - shift
-     - FF
-     - ``u_lanes/g_lane[1].u_fma/aligned_product[44]_reg``
-     - 186.329
-     - 164.081
+     - ``u_cache/u_read_adapter1/high_q[54]_reg``
+     - 198.358
+     - 172.861
    * - both
      - SS
-     - ``u_ring/write_data[20]_reg`` (``ring_clk``)
-     - 88.208
-     - 74.203
+     - ``u_ring/scratch[14]_reg`` (``ring_clk``)
+     - 88.273
+     - 74.413
    * - both
      - FF
-     - ``u_ring/status[13]_reg`` (``ring_clk``)
-     - 52.013
-     - 44.460
+     - ``u_ring/scratch[14]_reg`` (``ring_clk``)
+     - 52.078
+     - 44.571
 
-The rows without a clock name are those of ``clk``. In the functional mode
-the mean arrival of ``clk`` that the sessions measured equals that of
-sign-off's clock checks in run 15 (309.7 ps at SS, 186.0 ps at FF). In the
-shift mode of run 15 the sessions measured it 17.2 ps lower at SS
-(292.532 ps) and 10.8 ps lower at FF (175.204 ps), so the shift rows name
-other registers. The sessions read the kit's clock gate model, which in the
-shift mode leaves the 10,203 registers behind the clock gates without a
-rising clock (section 1.3), and took the mean over the free registers only.
-Sign-off keeps the gated registers and chose the functional registers in
-the shift mode as well (run 13). The early arrivals of run 15's shift files
-are therefore 15.4 ps (SS) and 10.1 ps (FF) below those of the functional
-files, which moves the hold slack of every core port in the shift mode by
-that amount, in opposite directions for inputs and outputs. Since run 17 the
-sessions read the clock gates without the condition that causes this
-(section 1.3).
+The rows without a clock name are those of ``clk``. The mean arrival of
+``clk`` that the sessions measured, 308.918 ps at SS and 185.603 ps at FF in
+both modes, equals that of sign-off's clock checks in run 20 (308.9 ps and
+185.6 ps), so both modes name the same registers. The sessions read the
+clock gates without the condition of their falling arc (section 1.3), which
+keeps the 10,203 registers behind the gates in the mean in the shift mode.
+In run 15, before that change, the shift files took the mean over the free
+registers only and named other registers, whose early arrivals lay 15.4 ps
+(SS) and 10.1 ps (FF) below those of the functional files. The hold slack
+of every core port in the shift mode moved by that amount, in opposite
+directions for inputs and outputs. The views of release 1.2 do not have
+that difference.
 
 The SDC files propagate the clocks and set the derates. Sign-off also times
 recovery, removal and clock gating checks, which the read-back of
@@ -280,7 +275,7 @@ worst setup and hold slack with the sign-off figures in
 ``$(SIGNOFF_OUT)/report.json`` within 2 ps. It also compares the worst setup
 and hold slack of each port group of the SDC with those that the same
 constraints give with the reference pins, in the session that wrote the SDC,
-within the same tolerance. The results for run 15 are listed below, in ps,
+within the same tolerance. The results for run 20 are listed below, in ps,
 against its full sign-off (``make views-check``, ``build/signoff/full``).
 
 .. list-table::
@@ -296,35 +291,36 @@ against its full sign-off (``make views-check``, ``build/signoff/full``).
    * - func
      - SS
      - setup, hold
-     - 46.215, 14.129
-     - 46.215, 14.129
+     - 54.723, 11.660
+     - 54.723, 11.660
      - pass
    * - func
      - FF
      - setup, hold
-     - 343.169, 3.948
-     - 343.169, 3.948
+     - 343.284, 2.893
+     - 343.283, 2.893
      - pass
    * - shift
      - SS
      - setup, hold
-     - 797.437, 14.129
-     - 797.437, 4.223
-     - hold misses
+     - 800.825, 11.660
+     - 800.825, 11.660
+     - pass
    * - shift
      - FF
      - setup, hold
-     - 1,013.364, 3.948
-     - 1,013.364, 1.843
-     - hold misses
+     - 1,015.044, 2.893
+     - 1,015.044, 2.893
+     - pass
 
 Every port group agrees with the reference pins within 0.001 ps in both
 modes and corners. The script also counts the registers that a clock
 reaches on one edge only, as a miss, because their checks would otherwise
-drop out of the worst slack unseen. In run 15 it read the kit's sequential
-libraries, and in the shift mode these were the 10,203 registers behind the
-clock gates (section 1.2), so the shift read-back missed at both corners,
-and its worst hold slack left them out.
+drop out of the worst slack unseen. In run 20 it counted none. In run 15 it
+read the kit's sequential libraries, and in the shift mode these were the
+10,203 registers behind the clock gates (section 1.2), so the shift
+read-back of release 1.1 missed at both corners (hold 4.2 ps at SS against
+sign-off's 14.1 ps, 1.8 ps at FF against 3.9 ps).
 
 The kit's ICG cells give their falling ``CLK`` to ``GCLK`` arc the
 condition ``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 it is true, and
@@ -334,10 +330,10 @@ that ``when`` (and its ``sdf_cond``) removed from the ICG cells, which
 changes no arc of the function. ``flow/scripts/clock_gate_libs.py`` writes
 such copies at run time, 10 arcs a file, and since run 17 the sessions of
 the stand-alone constraints and the netlist read-back read them. In the
-trial of run 17 (placement estimates, ``runs/17_timing_models.rst``) the
-shift read-back then counted no register reached by one edge, and its hold
-equalled the functional hold at both corners, as sign-off reads it. The
-functional figures did not change.
+trial of run 17 (placement estimates, ``runs/17_timing_models.rst``) and in
+run 20 on the release layout the shift read-back then counted no register
+reached by one edge, and its hold equalled the functional hold at both
+corners, as sign-off reads it. The functional figures did not change.
 
 ``scripts/read_views_liberty.tcl`` instantiates the macro in a wrapper with
 the same ports, reads the late model with ``-max`` and the early model with
@@ -346,7 +342,7 @@ hold slack of every port with the netlist's of the same constraints. The
 tolerance is 1 ps. The generator leaves no port more than 0.01 ps from the
 block, the Liberty tables keep five decimals, and the session that writes
 the SDC and the netlist read-back agree on every port group within
-0.001 ps (run 15), so a difference of 1 ps means a fault and not rounding.
+0.001 ps (runs 15 and 20), so a difference of 1 ps means a fault and not rounding.
 Constraints that name cells inside the block find nothing in the wrapper
 and are left out (the disabled reset arcs and the bank derates). The reset
 bounds (``set_max_delay 1250 -ignore_clock_latency`` from ``rst_n`` and
@@ -364,18 +360,22 @@ own derates to the macro counts them twice, which is pessimistic.
 ``make views-check`` then reads a late model of SS in which the setup arc
 of the input with the least setup slack is made 20 ps optimistic
 (``scripts/model_fault.py``), and fails unless the read-back fails on that
-port. In the trial of run 17 both models passed at SS and FF with no port
-more than 0.002 ps from the netlist, and the faulty model failed on
-``axi_wready``. Those models came from placement estimates, so no figure
-of them is a figure of a release.
+port. In run 20, on the release layout, both models passed at SS and FF
+with no port more than 0.002 ps from the netlist, and the faulty model
+failed on ``axi_wready``, as in the trial of run 17 on placement estimates.
+The largest differences of run 20, model less block with positive
+optimistic, were 0.002 ps: the hold of ``axi_awvalid`` (FF) and
+``axi_wvalid`` (SS), the setup of ``ring_in_valid`` at both corners and the
+hold of ``ring_out_valid`` (SS), in ``build/views/check/liberty_slow.txt``
+and ``liberty_fast.txt``. The tolerance of 1 ps stands against them as
+stated above.
 
 Release 1.1 was handed over with one model of ``write_timing_model`` for
 each corner. Its read-back in run 15 compared each port group's worst slack
-with the netlist's within 5 ps. The results, equal to those of run 14, are
-listed below, in ps, as the difference of the model's slack from the
-netlist's (positive is optimistic).
-
-That check failed at SS on 14 of the 16 figures and at FF on 8 of them.
+with the netlist's within 5 ps and failed at SS on 14 of the 16 figures
+and at FF on 8 of them, by the same amounts as in run 14: up to 31 ps more
+slack in the model on inputs, 169.8 ps on ``irq`` hold at SS and up to
+11 ps on output setup.
 The causes are those that the late and early models correct (section 1.2).
 ``write_timing_model`` leaves out every timing derate: a model written with
 derates of 2.0 and 0.5 came out identical to one written with 1.05 and
@@ -678,7 +678,7 @@ drops add, so the drop of the SoC grid from the chip supply to these straps
 comes on top of the block's 14 mV. The SoC grid must therefore be planned to
 leave 14 mV of the chip's total budget to the block. The power of the block
 is estimated at 40 mW, of which 24 mW are the banks at 3 mW each from the
-abstract bank model. The sign-off of run 15 gives 57.8 mW at TT on the
+abstract bank model. The sign-off of run 20 gives 57.8 mW at TT on the
 workload run of the top-level bench, 42.6 mW of it in the banks, and a static
 drop of 1.70% (11.9 mV) on ``VDD`` and 1.47% (10.3 mV) on ``VSS`` with the
 supply on the M9 pins, worst at bank 6. Both power figures are estimates,
@@ -715,7 +715,9 @@ track stays open to a SoC router while every other M7 track is obstructed.
 The layout checks fail on an abstract that has an M7 shape closer than that
 to a reserved track centre or leaves an unreserved M7 track open. On the
 abstract written from the routed layout of run 13, all 931 reserved tracks
-are open and the 1,862 others are obstructed.
+are open and the 1,862 others are obstructed, and so they are on the
+abstract of run 20 (layout check of ``make checks``), whose routed layout
+has none of its 13,140 M7 shapes on a reserved track.
 
 5. Clocks and resets
 ====================
@@ -816,7 +818,7 @@ Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
 load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
 against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
 against ``clk`` for all others. The registers and clock arrivals to which
-the budgets refer on the routed layout of run 15 are given in section 1.2.
+the budgets refer on the routed layout of run 20 are given in section 1.2.
 
 5.3 Resets
 ----------
@@ -905,8 +907,9 @@ it is not ordered against other managers.
 ================
 
 All flip-flops except the six of the reset synchronizers are scan
-flip-flops, 13,143 in all (run 15). They form eight chains from
-``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 15 are listed below.
+flip-flops, 13,143 in all (run 20). They form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 20, as the scan
+shift check of ``make checks`` traced them, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -969,20 +972,26 @@ the shift. The banks are not in the chains and are not tested through them.
 8. Status of these notes
 ========================
 
-Run 15 is the release run of version 1.1, one ``make signoff`` of commit
-70c5dce in a clean clone. It builds the RTL with the two-stage cache write
-port (Hillstar-MXU Specification, section 3.3), added after run 07, and has
-13,143 scan flip-flops against 12,590 in run 07. The write port changes no
-pin, no supply and no port budget. The clock tree gives each bank a leaf
-clock buffer of its own beside the bank's clock pin (Hillstar-MXU
-Specification, section 10.2). The outline, floorplan, pins and supplies are
-those of run 07. The repair on the routed database adds 252 hold buffers
-and 3 slew buffers, and a second round on its routed wires resizes one hold
-buffer whose net the route had taken 123 um out of its way. The pins,
-banks, supply straps, database obstructions and outline of run 15's final
-database were compared with odb against run 13's and are equal, as are the
-pins and obstructions of the LEF abstract. The source of each group of
-figures is listed below.
+Run 20 is the release run of version 1.2, one ``make signoff`` of commit
+b064d1f in a clean clone with 12 threads, resumed across two session stops
+from the last stage with its line in ``build/flow/stage_times.txt``. It
+builds the RTL of release 1.1, with the two-stage cache write port
+(Hillstar-MXU Specification, section 3.3) and 13,143 scan flip-flops. The
+outline, floorplan, pins and supplies are those of run 07, the write port
+changes no pin, no supply and no port budget, and the clock tree gives each
+bank a leaf clock buffer of its own beside the bank's clock pin
+(Hillstar-MXU Specification, section 10.2). Against release 1.1 it changes
+the timing models (section 1.2), the shift-mode constraints and read-backs
+(section 1.3), and the router's and the repair's handling of a last
+violation; its placement differs from run 15's. The repair on the routed
+database adds 188 hold buffers and 5 slew buffers and resizes 2 cells, and
+a second round routes again the one net that the first left with an M3
+spacing violation. The pins, banks, supply straps and obstructions of run
+20's database were not compared with odb against an earlier layout, since
+no earlier final database was kept; its layout check found the banks at
+their positions and no signal port off its edge, the abstract's M7 strips
+as section 4 describes, and sign-off's grid and macro checks passed. The
+source of each group of figures is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -997,55 +1006,54 @@ figures is listed below.
    * - Bank positions and orientations, pin layers and positions, supply
        straps, M7 obstructions on the reserved tracks
      - Run 03, ``place.odb``, and run 13, ``final.odb`` with and without the
-       repair, read with odb; run 15, ``final.odb``, compared with run 13's
-     - Runs 13 and 15 have the values of run 03.
+       repair, read with odb; run 15, ``final.odb``, compared with run 13's;
+       run 20, the layout check of ``make checks``
+     - Runs 13 and 15 have the values of run 03; run 20's layout check
+       passes on them.
    * - Flip-flop count, scan chain lengths, lockup latch position
      - Run 13, ``scan_chains.rpt`` and the chains traced in ``final.v``;
-       run 15, the scan shift check of ``make checks`` on the hand-off
+       run 20, the scan shift check of ``make checks`` on the hand-off
        netlist (8 chains, 13,143 flip-flops, lengths as in section 7)
      - From the routed layout.
    * - M7 obstruction strips of the abstract
      - ``hillstar_mxu.lef`` of run 13, read against the rule of section 4;
-       run 15's abstract has the same pins and obstructions
+       run 20's abstract, the layout check of ``make checks``
      - From the routed layout.
-   * - Views, corners, clock arrivals of the stand-alone constraints
-     - Run 15, ``make views`` on the release layout (section 1.2)
+   * - Views, corners, clock arrivals of the stand-alone constraints,
+       model offsets
+     - Run 20, ``make views`` on the release layout (section 1.2)
      - From the routed and repaired layout.
    * - Read-back slack
-     - Run 15, ``make views-check`` against ``build/signoff/full``
-       (section 1.3); run 17, the late and early models and the clock gate
-       copies on placement estimates
-     - In run 15 the shift hold at SS and FF and the Liberty check miss.
+     - Run 20, ``make views-check`` against ``build/signoff/full``
+       (section 1.3); run 15 for release 1.1
+     - Run 20 passes in both modes at both corners; run 15 missed the
+       shift hold and the Liberty check.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
      - ``flow/constraints/grade_800.sdc`` (the core period),
        ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` as
        they stand
      - Constraints.
    * - Power and static IR drop
-     - Sign-off of run 15: 57.8 mW on the workload run at TT, 1.70%
+     - Sign-off of run 20: 57.8 mW on the workload run at TT, 1.70%
        (11.9 mV) static drop on ``VDD``
      - Bank power is taken from the abstract model and is an estimate.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
 
-The block is not signed off. The sign-off of ``make signoff`` in run 15
+The block is not signed off. The sign-off of ``make signoff`` in run 20
 (``build/signoff/full``) gave SIGNOFF OPEN with 27 checks passed and the RTL
 proof of the final netlist open, which ``signoff/pending`` lists as a fault
 of the sign-off command. Setup and hold are met in both modes at every
-corner (+46.2 ps of setup at SS, +3.9 ps of hold at FF), and slew (worst
-319.4 ps at SS against 320 ps), capacitance, clock slew (49.4 ps at TT
+corner (+54.7 ps of setup at SS, +2.9 ps of hold at FF), and slew (worst
+313.7 ps at SS against 320 ps), capacitance, clock slew (59.1 ps at TT
 against 60 ps), routing, DRC, LVS, power and IR pass. The project's clock
-skew check (90.3 ps at SS against 62.5 ps) and the view read-backs of
-section 1.3 fail and stand in ``signoff/pending``.
-
-Run 17, a build of commit 038667a on a slower machine of the same kind,
-tried the late and early models and the clock gate copies of section 1.3 on
-placement estimates. Its layout is not a release, and the views of release
-1.1 remain those of run 15.
+skew check (70.8 ps at SS against 62.5 ps) fails and stands in
+``signoff/pending``. The view read-backs of section 1.3 pass.
 
 A 900 MHz grade of the block, ``hillstar_mxu_900``, is built from the same
 RTL, outline, pins, banks and supplies at a core period of 1,111 ps, with
 the port budgets of section 5.2 unchanged (Hillstar-MXU Specification,
-section 10.4). It has reached global routing only (run 18), and none of
-its views has been built, so nothing in these notes describes it yet.
+section 10.4). It has reached global routing only (runs 18 and 20), and
+none of its views has been built, so nothing in these notes describes it
+yet.

@@ -1,6 +1,6 @@
-=============================================
+================================================
 Run 12: Full Flow and Sign-off of the Write Port
-=============================================
+================================================
 
 1. Purpose
 ==========

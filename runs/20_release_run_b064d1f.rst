@@ -1,6 +1,6 @@
-===============================================
-Run 20: Release Run of b064d1f, up to the Views
-===============================================
+=============================================
+Run 20: Release Run of b064d1f, Release 1.2
+=============================================
 
 1. Purpose
 ==========
@@ -18,9 +18,14 @@ stopped at the start of detailed routing. The run was resumed in the next
 session on the same build folder with the same command, after checking that
 each stage database had its line in ``build/flow/stage_times.txt``. Make
 then started at detailed routing, the first stage without a database. This
-record covers the run through finishing (fill and GDS) and the views. The
-project's checks and the sign-off were to follow when the second session
-ended, and no sign-off of the run exists yet.
+second session ran it through finishing (fill and GDS) and the views, and
+was stopped while ``make checks`` ran. The third session checked that every
+view of ``flow/views.mk`` had its line in
+``build/backend/logs/view_times.txt`` and that no file of the checks was
+newer than the last view, and ran the same command again. Make found every
+stage and view up to date and ran the project's checks, the sign-off with
+``--record`` and the view read-backs. Every figure of this record comes
+from that one build folder, and the release is commit b064d1f.
 
 2. Stage Times
 ==============
@@ -167,8 +172,8 @@ cell has not yet been routed.
 
 The view sessions of ``make views`` ran on the final database, one corner
 a session (``build/backend/logs/view_times.txt``: 227 s for SS and 216 s
-for FF, 229 to 237 s for each functional SDC, 144 s for the shift SDC at
-SS). This is the first run of the late and early models on an extracted
+for FF, 229 to 237 s for each functional SDC, 144 s and 134 s for the
+shift SDC at SS and FF). This is the first run of the late and early models on an extracted
 layout. The generator matched every port of the block within 0.002 ps in
 five rounds at each corner::
 
@@ -179,11 +184,182 @@ five rounds at each corner::
 
 No arc passes a bank, the reset pins ``rst_n`` and ``ring_rst_n`` take the
 arcs of the ideal-clock model, and the abstract has 931 M7 strips between
-the reserved tracks. The read-backs of these views had not run when the
-session ended, so no figure of them stands here.
+the reserved tracks. The stand-alone constraints name the registers
+nearest the mean clock arrival, the same in both modes since the sessions
+read the clock gates without the condition of their falling arc (run 17)::
 
-8. 900 MHz Grade Through Global Routing
-=======================================
+    SS  clk at u_divider/divisor_window[215]_reg/CLK   late 330.502  early 287.333
+        ring_clk at u_ring/scratch[14]_reg/CLK         late  88.273  early  74.413
+    FF  clk at u_cache/u_read_adapter1/high_q[54]_reg  late 198.358  early 172.861
+        ring_clk at u_ring/scratch[14]_reg/CLK         late  52.078  early  44.571
+
+The sessions measured the mean arrival of ``clk`` at 308.918 ps at SS and
+185.603 ps at FF in both modes, as sign-off's clock checks do (308.9 ps and
+185.6 ps).
+
+8. Project Checks
+=================
+
+``make checks`` ran the layout, scan stitch, scan shift and four-state
+checks on the final database and the hand-off netlist. Each ran, and the
+target failed on the clock skew of the layout check alone::
+
+    pass utilization 57.6% of 18358.8 um2 (limit 62%)
+    pass SLVT 218 of 64758 cells, 0.3% (limit 16.0%)
+    pass 0 of 13140 M7 shapes on a reserved track
+    pass abstract: 0 of 931 reserved M7 tracks under a shape
+    pass abstract: 1862 of 1862 other M7 tracks under an obstruction
+    FAIL clk at slow: 12982 registers, insertion 368.7 ps (limit 500), skew 70.8 ps (limit 62.5)
+    pass clk at fast: 12982 registers, insertion 225.6 ps (limit 500), skew 47.7 ps (limit 62.5)
+    pass ring_clk at slow: 168 registers, insertion 90.9 ps (limit 8000), skew 5.7 ps (limit 1000.0)
+    pass ring_clk at fast: 168 registers, insertion 54.3 ps (limit 8000), skew 4.3 ps (limit 1000.0)
+    pass 16 of 16 bank clock arrivals reported
+    pass 0 of 555 signal ports off their edge
+    check_layout: FAIL (1 failed)
+    check_scan_stitch: PASS
+    scan_shift_sim: PASS 8 chains, 13143 scan flip-flops
+    four_state_sim: PASS 428 checks, no control output X after reset
+
+The eight banks stand at the positions and orientations of the
+specification (eight ``pass`` lines of the same check). The scan chains have
+the lengths of run 15: chains 0 to 6 hold 1,643 flip-flops each and invert,
+and chain 7 holds 1,642 and does not. The clock skew at SS is 70.8 ps
+against run 15's 90.3 ps, still 8.3 ps over the budget of 62.5 ps, and at FF
+it now passes (47.7 ps against 62.6 ps). The tree is built by the same
+scripts as in run 15; the difference comes from this commit's placement,
+which differs from run 15's since the rebuild of run 17.
+
+9. Sign-off
+===========
+
+The sign-off of ``make signoff`` (``signoff run signoff/hillstar_mxu.toml
+--record``, sign-off 1.6d, ``build/signoff/full``) took 1,480 s and gave::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 46 s
+    PASS  coverage     3 of 3 items passed, 76 s
+    PASS  equiv        6 of 6 items passed, 434 s
+    PASS  electrical   13 of 13 items passed, 539 s
+    PASS  slack        39 of 39 items passed, 552 s
+    PASS  lvs          7 of 7 items passed, 582 s
+    PASS  mutants      2 of 2 items passed, 1041 s
+    PASS  gatesim      24 of 24 items passed, 1096 s
+    PASS  power        4 of 4 items passed, 1102 s
+    PASS  drc          3 of 3 items passed, 1161 s
+    PASS  clocks       16 of 16 items passed, 1267 s
+    PASS  ir           2 of 2 items passed, 1387 s
+    PASS  routing      6 of 6 items passed, 1470 s
+    OPEN  rtl          5 of 6 items passed, 1480 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hillstar_mxu (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lines above are a selection; the other passing groups are size,
+structure, placement, grid, crossings, parasitics, corners, macros,
+exceptions, constrained, sdc and goals. The figures of the sign-off
+against run 15 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run 15
+     - This run
+   * - Setup slack at SS, func (ps)
+     - +46.2
+     - +54.7, ``u_copy/wr_req_reg`` to ``u_dma/u_store/read_beat[3]_reg``
+   * - Hold slack at FF / SS (ps)
+     - +3.9 / +14.1
+     - +2.9 / +11.7
+   * - Worst slew at SS (ps, limit 320)
+     - 319.4
+     - 313.7
+   * - Clock slew at TT (ps, limit 60)
+     - 49.4
+     - 59.1, at ``u_copy/head[1]_reg/CLK``
+   * - Power at TT on the workload (mW), of it banks
+     - 57.8, 42.6
+     - 57.8, 42.6
+   * - Static IR drop, VDD / VSS
+     - 1.70% / 1.47%
+     - 1.70% (11.9 mV) / 1.47% (10.3 mV), at bank 6
+   * - Placed cells, logic cells
+     - 64,862, 49,479
+     - 64,758, 49,479
+   * - Wire length (um)
+     - 732,354
+     - 737,188
+   * - DRC, stock markers
+     - 0, 40,208
+     - 0, 42,167
+
+The port skew of ``clk`` at SS is 29.0 ps (limit 62.5 ps), and the
+mutant check caught 29 of 30 mutants and 19 of 20 control mutants.
+
+The RTL proof failed as in runs 12 to 15, with the same count::
+
+    registers  fail  398 of 13217 registers' next states differ from the RTL: rp0_valid,
+               u_regs.write_data, u_cache.u_write_scatter.gen_write[10].half_q[0], ... and 393 more
+
+It stays in ``signoff/pending`` as a fault of the sign-off command, with
+the fourth attempt of run 16 on its row.
+
+The clock slew at TT is 0.9 ps under the limit. The worst pin is a sink of
+``clknet_leaf_35_clk_regs``, a leaf of the tree with 16 sinks and 87.3 um of
+wire after detailed routing and 85.9 um after the repair (read with odb from
+``5_route.odb``, ``5_3_eco.odb`` and ``final.odb``), so the repair did not
+lengthen it. The leaf comes from the clock tree of this placement.
+
+10. View Read-backs
+===================
+
+``make views-check`` read the views back against ``build/signoff/full``.
+The netlist read-back passed in both modes at both corners, with no
+register reached by one clock edge only::
+
+    check         signoff     measured      diff  result
+    func SS  setup   54.723       54.723     0.000  ok
+             hold    11.660       11.660     0.000  ok
+    func FF  setup  343.284      343.283    -0.001  ok
+             hold     2.893        2.893     0.000  ok
+    shift SS setup  800.825      800.825     0.000  ok
+             hold    11.660       11.660     0.000  ok
+    shift FF setup 1015.044     1015.044     0.000  ok
+             hold     2.893        2.893     0.000  ok
+
+Every port group of the stand-alone constraints agreed with the reference
+pins within 0.001 ps. The shift hold, which missed in run 15 on the 10,203
+registers behind the clock gates, now equals the functional hold, as the
+trial of run 17 showed on placement estimates.
+
+The Liberty read-back passed at SS and FF: every port of the late and
+early models lies within 0.002 ps of the block's slack (model less block,
+positive is optimistic), against the tolerance of 1 ps. At FF::
+
+    group              check    largest  port
+    axi_inputs         hold      -0.001  instr_data[63]
+    axi_inputs         setup      0.001  axi_rdata[127]
+    axi_outputs        hold       0.002  axi_awvalid
+    axi_outputs        setup     -0.001  axi_awaddr[25]
+    irq                hold       0.001  irq
+    ring_inputs        setup      0.002  ring_in_valid
+    ...
+    PASS
+
+The late model of SS with the setup arc of ``axi_wready`` made 20 ps
+optimistic failed the read-back, as it must::
+
+    views-check-liberty-fault: the read-back failed on axi_wready made 20 ps optimistic, as it must
+
+The offsets that the generator applied stand in each model's header. At SS
+they reach 31.1 ps on the AXI inputs' setup arcs and 177.1 ps on the hold
+arc of ``irq``, the differences that run 15's read-back had found.
+
+``make signoff`` exited 2, on the layout check alone.
+
+11. 900 MHz Grade Through Global Routing
+========================================
 
 During this run's detailed routing the 900 MHz grade was built from the
 same commit in a second clean clone with 12 threads, under ``nice``
@@ -198,11 +374,14 @@ beside another and do not stand for the machine. The build folder
 ``make signoff-900`` in this run's clone continues from detailed routing
 and ``make abstract-check-900`` finds both blocks' views.
 
-9. Open Items
-=============
+12. Open Items
+==============
 
-- The run is to be resumed after the views: the project's checks, the
-  sign-off with ``--record`` and the view read-backs have not completed.
+- The RTL proof of the final netlist, as a fault of the sign-off command
+  (section 9).
+- Clock skew at SS, 70.8 ps against 62.5 ps (section 8).
+- The clock slew at TT is 0.9 ps under its limit at one leaf of the tree
+  (section 9).
 - One M3 spacing violation beside a VSS via pad is left after both the
   router and the first repair round (section 5). The second round of this
   run, at commit b064d1f and without the cell move of section 6, cleared

@@ -185,8 +185,8 @@ produce the figure.
      - 1
      - 10,639
    * - 20
-     - finishing, after two repair rounds (release run of b064d1f, resumed
-       across a session stop; views and sign-off not finished)
+     - sign-off, SIGNOFF OPEN with the RTL proof open; release 1.2
+       (release run of b064d1f, resumed across two session stops)
      - 54.7
      - 0.0
      - 2.9
@@ -283,7 +283,9 @@ followed and the figures before and after.
        and the repair stage routes the nets of remaining violations again
    * - 20
      - ``20_release_run_b064d1f.rst``
-     - The release run of b064d1f, resumed across a session stop, reaches
-       the GDS; one M3 spacing violation beside a VSS via pad, 3 nm short
-       of the rule, survives the router and the first repair round and is
-       cleared by the second; a cell move for such violations is added
+     - Release 1.2, the release run of b064d1f, resumed across two
+       session stops: SIGNOFF OPEN with 27 passed and the RTL proof open,
+       both view read-backs pass, the models within 0.002 ps of the block;
+       clock skew 70.8 ps at SS; one M3 spacing violation beside a VSS via
+       pad survives the router and the first repair round and is cleared by
+       the second; a cell move for such violations is added, not yet routed
