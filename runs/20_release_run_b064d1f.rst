@@ -294,6 +294,27 @@ against run 15 are listed below.
      - 0, 40,208
      - 0, 42,167
 
+The worst register path at SS (``build/signoff/full/timing/func/SS/setup.rpt``,
+shortened) runs from the copy engine through the cache
+arbiter to the DMA store engine::
+
+    Startpoint: u_copy/wr_req_reg (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_dma/u_store/read_beat[3]_reg
+        0.3263 ^ u_copy/wr_req_reg/CLK (SDFHx1_ASAP7_75t_L)
+        0.5407 ^ u_cache/wire11129/Y (BUFx10_ASAP7_75t_L)
+        0.8802 v u_cache/u_arbiter/_0959_/Y (OR4x2_ASAP7_75t_SL)
+        1.1387 ^ u_dma/u_store/load_slew9273/Y (BUFx6f_ASAP7_75t_SL)
+        1.4177 ^ u_dma/u_store/read_beat[3]_reg/D (SDFHx1_ASAP7_75t_L)
+        1.5132 ^ u_dma/u_store/read_beat[3]_reg/CLK, capture
+       -0.0350   clock uncertainty
+        0.0168   clock reconvergence pessimism
+       -0.0225   library setup time
+        0.0547   slack (MET)
+
+The launch clock arrives at 326.3 ps and the capture clock at 263.2 ps
+after the edge, so 63 ps of the tree's skew works against this path. Its
+data path has 29 cells, the launching register included, 14 of them SLVT.
+
 The port skew of ``clk`` at SS is 29.0 ps (limit 62.5 ps), and the
 mutant check caught 29 of 30 mutants and 19 of 20 control mutants.
 
