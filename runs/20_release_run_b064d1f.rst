@@ -395,6 +395,19 @@ beside another and do not stand for the machine. The build folder
 ``make signoff-900`` in this run's clone continues from detailed routing
 and ``make abstract-check-900`` finds both blocks' views.
 
+To learn the IR margin of the grade before its layout exists, the power and
+IR checks alone (``signoff run ... --only power,ir``, own ``--out``) ran on a
+scratch copy of ``signoff/hillstar_mxu_900.toml`` whose files were this
+run's 800 MHz netlist, database and GDS, with the grade's design description
+(core clock at 1.111 ns) and so the banks at 3.375 mW each. Both passed::
+
+    power total pass 64.77 mW on the run test=workload, mode func, corner TT
+    ir drop/VDD pass 1.9097 % (at most 2), 13.4 mV at u_cache/u_bank6/u_sram (169.28, 81.36)
+    ir drop/VSS pass 1.6516 % (at most 2), 11.6 mV at u_cache/u_bank6/u_sram (169.28, 80.976)
+
+The grade's own layout differs in placement, tree and repair, so this is an
+estimate of its drop, 0.09 percentage points under the limit.
+
 12. Open Items
 ==============
 
