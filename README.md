@@ -99,7 +99,11 @@ includes the grade's limits. It is not signed off and has not been routed
 in detail. Its first attempt, the flow aimed at 1,111 ps with the 800 MHz
 settings, met setup at global routing by +36.5 ps on the router's estimates,
 with hold met and no overflow (run 18). A build of commit b064d1f
-repeated those figures through global routing (run 20, section 11). Its rows in `signoff/pending` are
+repeated those figures through global routing (run 20, section 11). The
+power and IR checks alone, run on release 1.2's layout at the grade's
+period and bank power, gave 64.8 mW and a static drop of 1.91% on VDD
+against the 2% limit, an estimate of the grade's margin before its own
+layout exists (run 20, section 11). Its rows in `signoff/pending` are
 the RTL proof, which fails on the 800 MHz block with the same netlist and
 stitch, and the clock skew of the tree against the grade's 55.6 ps.
 
