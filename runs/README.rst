@@ -193,6 +193,15 @@ produce the figure.
      - 0
      - 0
      - 10,659
+   * - 21
+     - repair on the routed database, 900 MHz grade (release run of
+       b064d1f, after run 20); routed database before the repair
+     - 24.6
+     - 0.0
+     - -15.9
+     - 0
+     - 0
+     - -
 
 2. Run Records
 ==============
@@ -289,3 +298,8 @@ followed and the figures before and after.
        clock skew 70.8 ps at SS; one M3 spacing violation beside a VSS via
        pad survives the router and the first repair round and is cleared by
        the second; a cell move for such violations is added, not yet routed
+   * - 21
+     - ``21_grade_900_release_run.rst``
+     - The 900 MHz grade's release run of b064d1f: the router reaches 0
+       violations in pass 29 and the routed database meets setup at
+       1,111 ps by +24.6 ps at SS; the repair rounds and sign-off follow
