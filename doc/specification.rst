@@ -794,6 +794,14 @@ about a seventh of that at TT, the power check's corner, which is small
 against the power and IR budgets. At global routing the grade took 482 SLVT cells
 (0.74%), against 218 (0.34%) at 800 MHz (run 18).
 
+The IR budget is the one the grade stands closest to. The banks count
+3.375 mW each at 900 MHz against 3 mW at 800 MHz, and the drop is worst at
+bank 6. The power and IR checks of sign-off, run alone on the routed layout
+of release 1.2 with the grade's period and bank power, gave 64.8 mW and a
+static drop of 1.91% on ``VDD`` against the 2% limit (run 20, section 11),
+against 57.8 mW and 1.70% at 800 MHz. The grade's own layout is judged by
+its own sign-off.
+
 11. Unit interfaces
 ===================
 
