@@ -1054,6 +1054,7 @@ skew check (70.8 ps at SS against 62.5 ps) fails and stands in
 A 900 MHz grade of the block, ``hillstar_mxu_900``, is built from the same
 RTL, outline, pins, banks and supplies at a core period of 1,111 ps, with
 the port budgets of section 5.2 unchanged (Hillstar-MXU Specification,
-section 10.4). It has reached global routing only (runs 18 and 20), and
-none of its views has been built, so nothing in these notes describes it
-yet.
+section 10.4). Its release run has routed it to 0 violations and met
+setup at SS by +24.6 ps on the routed database before the repair (run 21),
+and none of its views has been built yet, so nothing in these notes
+describes it yet.

@@ -57,7 +57,7 @@ the machine.
      - 10,807, 30 passes, about 10 minutes of it stopped
    * - Repair on the routed database, first round
      - 923 (attempt 0, DRT-1231) and 5,961 (attempt 1)
-     - 1,116 (attempt 0, DRT-1231), attempt 1 running
+     - 1,116 (attempt 0, DRT-1231), attempt 1 routing at the session's end
 
 3. Global and Detailed Routing
 ==============================
@@ -94,8 +94,16 @@ no setup violation and 276 hold endpoints, which took 279 hold buffers::
 
 It stopped after 1,116 s with DRT-1231 on
 ``u_copy/g_buffer[1].value[84]_reg/D``, a pin that the round did not
-change, as in runs 12, 14 and 20. The second attempt, which rebuilds the
-wires around that pin as well, was running when this record was written.
+change, as in runs 12, 14 and 20. The second attempt rebuilt the wires of
+71 more nets within 1 um of that pin and was routing when this record was
+written, 2 h in, with the violation counts of its first eight passes::
+
+    0: 17,441   1: 3,476   2: 2,498   3: 1,046   4: 493   5: 285   6: 169   7: 151
+
+Run 20's second attempt went from 13,013 after its first pass to 2 at pass
+16, so this round converges more slowly. The session ended with the round
+still routing; the next session resumes from the last stage line, which
+reruns the first round from the routed database.
 
 5. Open Items
 =============

@@ -95,17 +95,21 @@ The 900 MHz grade, level `hillstar_mxu_900`, is the same RTL, outline, pins,
 banks and grid closed at a core period of 1,111 ps, for the same socket
 (specification, section 10.4). It is built by `make signoff-900` in
 `build/900` and signed off on `signoff/hillstar_mxu_900.toml`, which
-includes the grade's limits. It is not signed off and has not been routed
-in detail. Its first attempt, the flow aimed at 1,111 ps with the 800 MHz
-settings, met setup at global routing by +36.5 ps on the router's estimates,
-with hold met and no overflow (run 18). A build of commit b064d1f
-repeated those figures through global routing (run 20, section 11). The
-power and IR checks alone, run on release 1.2's layout at the grade's
-period and bank power, gave 64.8 mW and a static drop of 1.91% on VDD
-against the 2% limit, an estimate of the grade's margin before its own
-layout exists (run 20, section 11). Its rows in `signoff/pending` are
-the RTL proof, which fails on the 800 MHz block with the same netlist and
-stitch, and the clock skew of the tree against the grade's 55.6 ps.
+includes the grade's limits. It is not signed off.
+
+Its first attempt, the flow aimed at 1,111 ps with the 800 MHz settings,
+met setup at global routing by +36.5 ps on the router's estimates, with
+hold met and no overflow (run 18). Its release run at commit b064d1f
+(run 21) repeated those figures through global routing, routed to 0
+violations in the router's pass 29 and met setup at SS by +24.6 ps on the
+routed database before the repair, whose first round was still routing
+when the run was last recorded. The power and IR checks alone, run on
+release 1.2's layout at the grade's period and bank power, gave 64.8 mW
+and a static drop of 1.91% on VDD against the 2% limit, an estimate of the
+grade's margin before its own layout exists (run 20, section 11). Its rows
+in `signoff/pending` are the RTL proof, which fails on the 800 MHz block
+with the same netlist and stitch, and the clock skew of the tree against
+the grade's 55.6 ps.
 
 ## Running `make signoff`
 
