@@ -55,7 +55,6 @@ module hillstar_mxu #(
 
   logic core_rst_n;
   logic ring_domain_rst_n;
-  logic ring_active_n;
   logic test_enable;
 
   mxu_reset_sync u_core_reset (
@@ -70,14 +69,6 @@ module hillstar_mxu #(
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ring_domain_rst_n)
-  );
-
-  // ring reset seen from the core
-  mxu_reset_sync u_ring_reset_core (
-    .clk       (clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_active_n)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -415,7 +406,8 @@ module hillstar_mxu #(
   mxu_core_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .ring_active_n     (ring_active_n),
+    .ring_rst_n        (ring_rst_n),
+    .test_mode         (test_mode),
     .write_toggle      (write_toggle),
     .write_index       (write_index),
     .write_data        (write_data),

@@ -6,7 +6,8 @@
 module mxu_core_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ring_active_n,
+  input  logic        ring_rst_n,
+  input  logic        test_mode,
   input  logic        write_toggle,
   input  logic [7:0]  write_index,
   // verilator lint_off UNUSEDSIGNAL
@@ -26,6 +27,26 @@ module mxu_core_regs (
   import mxu_pkg::*;
 
   // ==========================================================================
+  // Ring reset seen from the core
+  // ==========================================================================
+
+  logic ring_sync_n;
+  logic ring_active_n;
+
+  // Both edges are synchronized, so the handshake registers that the ring
+  // reset clears change only at clk edges and never pass its assertion on to
+  // the counters, flags and irq, which keep running through it.
+  mxu_sync_bit u_ring_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_sync_n)
+  );
+
+  // scan controls the reset directly in test mode
+  assign ring_active_n = test_mode ? ring_rst_n : ring_sync_n;
+
+  // ==========================================================================
   // Register writes from the ring
   // ==========================================================================
 
@@ -35,10 +56,10 @@ module mxu_core_regs (
   logic ack_write;
   logic clear_write;
 
-  // Held at zero while the ring is in reset, because the node clears its
-  // toggle then. A core reset leaves it running so that write_seen tracks it.
-  // A ring_rst_n pulse must span a ring_clk edge, otherwise the toggle is
-  // cleared only after this hold ends and the last write is applied again.
+  // Held at zero while the ring is in reset. The node clears its toggle
+  // together with the index and data, so a toggle change that the reset makes
+  // carries index 0 and changes nothing, whether it arrives before this hold
+  // or after it. A core reset leaves it running so that write_seen tracks it.
   mxu_sync_bit u_write_sync (
     .clk   (clk),
     .rst_n (ring_active_n),
@@ -120,8 +141,24 @@ module mxu_core_regs (
     .q     (status_ack_sync)
   );
 
+  // The counts and flags are two register stages after their events (the
+  // dispatcher's and these), busy and occupancy one. One more stage on the
+  // latter puts every field of a snapshot in the same cycle.
+  logic [4:0] busy_q;
+  logic [4:0] occupancy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q      <= 5'd0;
+      occupancy_q <= 5'd0;
+    end else begin
+      busy_q      <= busy;
+      occupancy_q <= occupancy;
+    end
+  end
+
   assign status_idle = status_toggle == status_ack_sync;
-  assign snapshot    = {issued_count, 1'b0, errors, 2'b00, busy, occupancy, completions};
+  assign snapshot    = {issued_count, 1'b0, errors, 2'b00, busy_q, occupancy_q, completions};
 
   // The handshake is reset by the ring reset only. A core reset while the node
   // samples status_word would change the word under it, so during a core

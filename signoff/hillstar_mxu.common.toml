@@ -55,9 +55,16 @@ reason = "Core reset, asserted asynchronously and released through a two-stage s
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset.stage1_reg", "u_ring_reset.stage2_reg", "u_ring_reset_core.stage1_reg", "u_ring_reset_core.stage2_reg"]
+to     = ["u_ring_reset.stage1_reg", "u_ring_reset.stage2_reg"]
 modes  = ["func"]
-reason = "Ring reset, released through one synchronizer on ring_clk for the node and one on clk for the core registers."
+reason = "Ring reset of the node, asserted asynchronously and released through a two-stage synchronizer on ring_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_n"]
+to     = ["u_regs.u_ring_reset_sync.stage1_reg"]
+modes  = ["func"]
+reason = "Ring reset as the core registers see it, both edges through a two-stage synchronizer on clk, because the counters, flags and irq keep running through it."
 
 [[crossing]]
 scheme = "synchroniser"

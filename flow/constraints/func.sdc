@@ -21,8 +21,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Test controls
 # -----------------------------------------------------------------------------
-# The implementation flow leaves scan_en free so that shift
-# paths get hold repair. Sign-off times the functional mode with both low.
+# The implementation flow leaves scan_en free, so that shift paths get hold
+# repair and the enable tree is timed (below). Sign-off times the functional
+# mode with both low.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Functional operation keeps every scan flip-flop on its D input
   set_case_analysis 0 [get_ports scan_en]
@@ -32,11 +33,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # disable and the clock gates' test enable, none of which carries shift data.
 set_case_analysis 0 [get_ports test_mode]
 
-# Reset assertion is asynchronous by design: the SoC resets the interconnect
-# with the core, so the fall of the handshake outputs and of the synchronous
-# resets is never sampled against a clock. The clear arc of each second
-# synchronizer stage is disabled so that only the clocked release is timed.
-set_disable_timing -from RESETN -to QN [get_cells {u_core_reset/stage2_reg u_ring_reset/stage2_reg u_ring_reset_core/stage2_reg}]
+# Each domain's reset asserts asynchronously and clears every register that
+# it reaches in its own domain, the core reset also the interconnect's
+# handshake through the gated outputs. A fall at any time therefore ends in
+# the cleared state, and only the clocked release is timed: the clear arc of
+# each second synchronizer stage is disabled. The ring reset reaches the
+# core registers, which keep running through it, only through a two-stage
+# synchronizer on clk (u_regs/u_ring_reset_sync), timed as a crossing.
+set_disable_timing -from RESETN -to QN [get_cells {u_core_reset/stage2_reg u_ring_reset/stage2_reg}]
 
 # -----------------------------------------------------------------------------
 # On-chip variation
@@ -93,6 +97,15 @@ set_input_delay {*}$core_clock -min 0   $core_controls
 
 set_output_delay {*}$core_clock -max 560 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
+
+# scan_en changes only between the last shift cycle and capture, at the 10 ns
+# shift period. The flow gives it the shift mode's budget of 4,000 ps and that
+# period in place of the core period, so that the enable tree is repaired
+# against the check that the shift mode makes at sign-off.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # ring_clk: register ring

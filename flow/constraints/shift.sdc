@@ -22,9 +22,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Test controls
 # -----------------------------------------------------------------------------
-# Shift holds every scan flip-flop on its SI input and opens the clock gates
-set_case_analysis 1 [get_ports scan_en]
-# Test mode hands the resets to the tester and keeps the banks disabled
+# Test mode hands the resets to the tester, keeps the banks disabled and
+# opens the clock gates. scan_en is left free, so that its change between the
+# last shift cycle and capture is timed with the other inputs.
 set_case_analysis 1 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
@@ -51,9 +51,9 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # -----------------------------------------------------------------------------
-# clk: scan chains 0 to 6 and the core ports
+# clk: scan enable, scan chains 0 to 6 and the core ports
 # -----------------------------------------------------------------------------
-set core_inputs [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+set core_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                             scan_in[5] scan_in[6] instr_valid instr_data[*]
                             axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready
                             axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]

@@ -92,9 +92,9 @@ lvt_only
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-# The functional constraints leave scan_en and test_mode free in the flow, so
-# shift and capture paths are repaired along with functional ones.
-# The grade's file gives the core clock period that they take.
+# The functional constraints leave scan_en free in the flow and time it at the
+# shift period, so shift and capture paths are repaired along with functional
+# ones. The grade's file gives the core clock period that they take.
 set grade_sdc $::env(GRADE_SDC)
 set func_sdc  $::env(FUNC_SDC)
 
@@ -102,11 +102,6 @@ proc read_constraints {} {
   global grade_sdc func_sdc
   read_sdc $grade_sdc
   read_sdc $func_sdc
-
-  # Flow only: scan_en and test_mode are static in functional operation and
-  # timed at the 10 ns shift period in their own mode. Their core-period setup
-  # paths here would pull repair toward a fanout of every flip-flop.
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # The functional constraints hold test_mode at 0, and repair_design skips a

@@ -83,13 +83,6 @@ module ring_tb;
     .rst_out_n (ring_reset_sync)
   );
 
-  mxu_reset_sync u_ring_reset_core (
-    .clk       (clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (ring_active_n)
-  );
-
   mxu_ring_node #(
     .RING_NODE (THIS_NODE)
   ) u_ring (
@@ -110,7 +103,8 @@ module ring_tb;
   mxu_core_regs u_regs (
     .clk               (clk),
     .rst_n             (core_reset_sync),
-    .ring_active_n     (ring_active_n),
+    .ring_rst_n        (ring_rst_n),
+    .test_mode         (1'b0),
     .write_toggle      (write_toggle),
     .write_index       (write_index),
     .write_data        (write_data),
@@ -124,6 +118,9 @@ module ring_tb;
     .occupancy         (occupancy),
     .irq               (regs_irq)
   );
+
+  // ring reset as the core registers see it
+  assign ring_active_n = u_regs.ring_active_n;
 
   // gating as done at the top level
   assign ring_out_valid = node_out_valid & ring_reset_sync;
@@ -410,6 +407,24 @@ module ring_tb;
     end
   end
 
+  // The counters, flags and irq keep running through a ring reset, so their
+  // next state may change only at clk edges, or with the core reset that
+  // clears them
+  realtime last_core_edge;
+  int      edge_checks;
+
+  always @(posedge clk) begin
+    last_core_edge = $realtime;
+  end
+
+  always @(u_regs.write_strobe or u_regs.acknowledged_next or u_regs.clear_mask) begin
+    if (core_reset_sync === 1'b1 && $realtime != last_core_edge && $realtime > 0) begin
+      fail($sformatf("next state of the core registers changed between clk edges (strobe %b, ack %02h, clear %03b)",
+                     u_regs.write_strobe, u_regs.acknowledged_next, u_regs.clear_mask));
+    end
+    edge_checks++;
+  end
+
   // ==========================================================================
   // Core reference
   // ==========================================================================
@@ -420,6 +435,8 @@ module ring_tb;
   logic [7:0]  model_acknowledged;
   logic [7:0]  model_issued;
   logic [2:0]  model_errors;
+  logic [4:0]  model_busy;
+  logic [4:0]  model_occupancy;
   logic        model_irq;
   logic [31:0] previous_snapshot;
   realtime     previous_edge;
@@ -494,7 +511,7 @@ module ring_tb;
     end
 
     // snapshot the core would load at this edge
-    snapshot = {model_issued, 1'b0, model_errors, 2'b00, busy, occupancy, model_completions};
+    snapshot = {model_issued, 1'b0, model_errors, 2'b00, model_busy, model_occupancy, model_completions};
     if (snapshot !== previous_snapshot) begin
       status_changes.push_back($realtime);
     end
@@ -512,6 +529,8 @@ module ring_tb;
       model_acknowledged = 8'd0;
       model_issued       = 8'd0;
       model_errors       = 3'd0;
+      model_busy         = 5'd0;
+      model_occupancy    = 5'd0;
       model_irq          = 1'b0;
     end else begin
       acknowledged_next = model_acknowledged;
@@ -528,6 +547,8 @@ module ring_tb;
       model_acknowledged = acknowledged_next;
       model_issued       = model_issued + 8'(issued);
       model_errors       = (model_errors & ~clear) | cpl_error;
+      model_busy         = busy;
+      model_occupancy    = occupancy;
     end
   end
 
@@ -989,6 +1010,150 @@ module ring_tb;
     end
   endtask
 
+  // Dispatcher-like events: an issue lowers the queue count, sets a busy bit
+  // and pulses issued at one edge, and a completion clears the busy bit and
+  // pulses cpl_flagged at one edge. Every snapshot must then account for
+  // each instruction exactly once.
+  bit         snapshot_check;
+  logic [7:0] snapshot_issued_base;
+  logic [7:0] snapshot_completed_base;
+  int         snapshot_error_rank;
+  int         snapshots_checked;
+
+  always @(status_toggle) begin
+    logic [31:0] word;
+    logic [7:0]  issued_seen;
+    logic [7:0]  completed_seen;
+    int          in_flight;
+    #0.001;
+    word = status_word;
+    if (snapshot_check && ring_active_n) begin
+      issued_seen    = word[31:24] - snapshot_issued_base;
+      completed_seen = word[7:0] - snapshot_completed_base;
+      in_flight      = $countones(word[17:13]);
+      if (32'(issued_seen) + 32'(word[12:8]) != 16) begin
+        fail($sformatf("snapshot %08h: issued %0d and queue %0d do not add up to 16",
+                       word, issued_seen, word[12:8]));
+      end
+      if (32'(completed_seen) + in_flight != 32'(issued_seen)) begin
+        fail($sformatf("snapshot %08h: completed %0d and busy %0d do not add up to issued %0d",
+                       word, completed_seen, in_flight, issued_seen));
+      end
+      if (snapshot_error_rank < 0 ? word[21] !== 1'b1 : word[21] !== (32'(completed_seen) > snapshot_error_rank)) begin
+        fail($sformatf("snapshot %08h: load_error %b after %0d completions, the failed LOAD is completion %0d",
+                       word, word[21], completed_seen, snapshot_error_rank + 1));
+      end
+      snapshots_checked++;
+    end
+  end
+
+  task automatic snapshot_test();
+    logic [31:0] value;
+    logic [4:0]  previous_unit;
+    $display("snapshot fields in one cycle");
+    core_idle();
+    ring_write(REG_ERROR_CLEAR, 32'h0070_0000);
+    wait_ring_flush();
+
+    // Each round starts with 16 instructions queued and no unit busy. Each
+    // step issues to one unit and completes the previous one, in the same
+    // cycle on odd steps and a cycle later on even ones. The failed LOAD is
+    // in the first round only, so its flag stays set after it.
+    for (int round = 0; round < 30; round++) begin
+      snapshot_check = 1'b0;
+      @(negedge clk);
+      busy      = 5'd0;
+      occupancy = 5'd16;
+      core_cycles(8);
+      snapshot_issued_base    = model_issued;
+      snapshot_completed_base = model_completions;
+      snapshot_error_rank     = (round == 0) ? 5 : -1;
+      snapshot_check          = 1'b1;
+      previous_unit           = 5'd0;
+      for (int step = 0; step < 10; step++) begin
+        logic [4:0] unit;
+        logic [2:0] error;
+        unit  = 5'(1 << (step % 5));
+        error = (round == 0 && step == 1 + snapshot_error_rank) ? 3'b010 : 3'b000;
+        @(negedge clk);
+        occupancy = occupancy - 5'd1;
+        busy      = busy | unit;
+        issued    = 1'b1;
+        if (step % 2 == 1) begin
+          busy        = busy & ~previous_unit;
+          cpl_flagged = 3'd1;
+          cpl_error   = error;
+        end
+        @(negedge clk);
+        issued      = 1'b0;
+        cpl_flagged = 3'd0;
+        cpl_error   = 3'd0;
+        if (step % 2 == 0 && step > 0) begin
+          busy        = busy & ~previous_unit;
+          cpl_flagged = 3'd1;
+          cpl_error   = error;
+          @(negedge clk);
+          cpl_flagged = 3'd0;
+          cpl_error   = 3'd0;
+        end
+        previous_unit = unit;
+        core_cycles($urandom_range(0, 24));
+      end
+      @(negedge clk);
+      busy        = busy & ~previous_unit;
+      cpl_flagged = 3'd1;
+      @(negedge clk);
+      cpl_flagged = 3'd0;
+      core_cycles($urandom_range(40, 80));
+    end
+    snapshot_check = 1'b0;
+
+    read_status(value);
+    if (value[21] !== 1'b1) begin
+      fail($sformatf("STATUS %08h lost the load error", value));
+    end
+    if (snapshots_checked < 100) begin
+      fail($sformatf("only %0d snapshots checked", snapshots_checked));
+    end
+    $display("snapshots checked %0d", snapshots_checked);
+    ring_write(REG_IRQ_ACK, {24'd0, value[7:0]});
+    ring_write(REG_ERROR_CLEAR, 32'h0070_0000);
+    @(negedge clk);
+    occupancy = 5'd0;
+    wait_ring_flush();
+  endtask
+
+  // The ring reset falls between two clk edges of the cycle in which the core
+  // applies an IRQ_ACK write that changes every bit of the count
+  task automatic ring_reset_write_test();
+    logic [31:0] value;
+    logic [7:0]  previous_count;
+    $display("ring reset in the cycle of a write");
+    core_idle();
+    wait_ring_flush();
+    repeat (6) begin
+      read_status(value);
+      previous_count = u_regs.acknowledged;
+      send_queue.push_back({RING_WRITE, THIS_NODE, REG_IRQ_ACK, {24'd0, ~previous_count}});
+      wait_strobe();
+      #(0.001 * $urandom_range(1, 620));
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+      #(0.001 * $urandom_range(1, 19999));
+      ring_rst_n = 1'b1;
+      @(posedge ring_reset_sync);
+      core_cycles(4);
+      if (u_regs.acknowledged !== previous_count && u_regs.acknowledged !== ~previous_count) begin
+        fail($sformatf("acknowledge count %02h after a ring reset in its write, not %02h or %02h",
+                       u_regs.acknowledged, previous_count, ~previous_count));
+      end
+      read_status(value);
+      ring_write(REG_IRQ_ACK, {24'd0, value[7:0]});
+      wait_ring_flush();
+    end
+    $display("edge checks %0d", edge_checks);
+  endtask
+
   task automatic random_test(input int cycles);
     $display("random traffic");
     ring_random = 1'b1;
@@ -1020,6 +1185,8 @@ module ring_tb;
     random_test(800);
     core_reset_test();
     ring_reset_test();
+    snapshot_test();
+    ring_reset_write_test();
     random_test(800);
 
     $display("flits %0d  responses %0d  forwarded %0d", flits_checked, responses_checked, forwarded_checked);
