@@ -746,7 +746,7 @@ The two modes of the constraints are given below.
    * - shift
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
-     - 1
+     - timed
      - 1
      - ``shift.sdc``
 
@@ -793,7 +793,7 @@ listed below.
      - ``clk``
      -
      - 500
-   * - ``rst_n``, ``scan_en``, ``scan_in[0:6]``
+   * - ``rst_n``, ``scan_in[0:6]``
      - ``clk``
      - 560
      -
@@ -817,7 +817,12 @@ listed below.
 Inputs are timed behind a ``BUFx4_ASAP7_75t_L`` driver and outputs into a
 load of 10 fF. In the shift mode each port has 4,000 ps in each direction,
 against ``ring_clk`` for ``ring_rst_n``, ``scan_in[7]`` and the ring ports and
-against ``clk`` for all others. The registers and clock arrivals to which
+against ``clk`` for all others. ``scan_en`` is held at 0 in the functional
+mode, where the 560 ps input delay that the functional constraints give it has
+no effect. The shift mode times it with its 4,000 ps against the 10 ns shift
+period, so its change between the last shift cycle and capture must reach
+the SE pin of every scan flip-flop and the clock gates within the remaining
+6 ns. The implementation flow times it with the same budget and period. The registers and clock arrivals to which
 the budgets refer on the routed layout of run 20 are given in section 1.2.
 
 5.3 Resets
@@ -850,7 +855,10 @@ The two reset pins are summarized below.
 
 The resets act independently, and each domain keeps working while the other
 is in reset. A core reset abandons outstanding AXI transactions, so the
-interconnect must be reset together with ``rst_n``. In ``test_mode`` both
+interconnect must be reset together with ``rst_n``. ``ring_out_valid``
+falls asynchronously with ``ring_rst_n`` and the downstream ring node samples
+that fall on its own clock, so the ring nodes next to the block must likewise
+be reset together with ``ring_rst_n``. In ``test_mode`` both
 internal resets follow their pins directly. The full behaviour is specified
 in the Hillstar-MXU Interface Specification, section 7, and the synchronizers
 in the Hillstar-MXU Specification, section 2.2.

@@ -411,8 +411,9 @@ split where it would cross a 4 KB boundary. Bursts are issued in order of
 increasing row or column, with at most four outstanding in each direction. The
 DRAM range of an instruction is the bytes from A up to, but not including,
 A + (4(H+1) - 1) P + 16 (W+1) (row-major) or A + (4(W+1) - 1) P + 16 (H+1)
-(column-major). The pitch may be smaller than a row; a STORE then writes the
-overlapping bytes in burst order, so the later burst stays.
+(column-major). The DRAM range must end at or below 2^36, and a range that
+runs past it is forbidden. The pitch may be smaller than a row; a STORE then
+writes the overlapping bytes in burst order, so the later burst stays.
 
 3.5 Illegal instructions
 ------------------------
@@ -487,7 +488,10 @@ instructions were accepted.
      - The error flag stays set.
    * - An instruction and a ring write at the same time
      - Unordered. A ring write takes effect in the core, ``irq`` included,
-       within 16 core cycles after the node sends its acknowledge.
+       within 16 core cycles after the node sends its acknowledge. A ring
+       write made while ``rst_n`` is low has no effect in the core, and one
+       acknowledged less than 16 core cycles before either reset begins may
+       have none.
    * - DRAM accessed by other managers
      - Not ordered against the block.
 
@@ -557,7 +561,8 @@ writes to them and to read-only registers are acknowledged and ignored.
    * - 0x01
      - CAPABILITY
      - RO
-     - Bits 3:0 number of lanes (LANES), bits 11:4 queue entries (16)
+     - Bits 3:0 number of lanes (LANES), bits 11:4 queue entries (16),
+       bits 31:12 read 0
    * - 0x02
      - STATUS
      - RO
@@ -565,12 +570,13 @@ writes to them and to read-only registers are acknowledged and ignored.
    * - 0x03
      - IRQ_ACK
      - RW
-     - Bits 7:0 the completion count that software has seen
+     - Bits 7:0 the completion count that software has seen, bits 31:8
+       read 0
    * - 0x04
      - ERROR_CLEAR
      - WO
-     - Writing 1 to bit 20, 21 or 22 clears that error flag of STATUS;
-       reads 0
+     - Writing 1 to bit 20, 21 or 22 clears that error flag of STATUS
+       (section 5.3); reads 0
    * - 0x05
      - SCRATCH
      - RW
@@ -579,9 +585,10 @@ writes to them and to read-only registers are acknowledged and ignored.
 5.3 Status
 ----------
 
-STATUS is a snapshot that the core sends to the ring domain continuously. A
-read reflects every event that happened at least 200 ns before the read
-request reached the node.
+STATUS is a snapshot that the core sends to the ring domain continuously.
+All fields of one snapshot describe the same ``clk`` cycle. A read reflects
+every event that happened at least 200 ns before the read request reached
+the node.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +606,8 @@ request reached the node.
        dispatcher's decode stage
    * - 17:13
      - busy
-     - Units with an instruction in flight: load, store, lanes, divider, copy
+     - Units with an instruction in flight: bit 13 load, 14 store, 15 lanes,
+       16 divider, 17 copy
    * - 19:18
      -
      - 0
@@ -617,8 +625,16 @@ request reached the node.
      - 0
    * - 31:24
      - issued
-     - Count of instructions taken from the queue by the dispatcher, NOP and
-       illegal ones included, modulo 256
+     - Count of instructions issued to a unit or completed at once (NOP and
+       illegal ones), modulo 256, not counting the one in the dispatcher's
+       decode stage
+
+An error flag records that one or more instructions of its kind have failed
+since the flag was last cleared, but not which ones or how many. A clear also
+removes errors of that kind that completed after the STATUS that software
+read, so software must treat as failed every instruction of that kind that
+completed before its clear, or clear a flag only while no such instruction is
+in flight.
 
 6. Interrupt
 ============
@@ -630,6 +646,11 @@ to the count it read, and writes that count to IRQ_ACK. A completion that
 happens after the read keeps ``irq`` high, so no completion is lost.
 ``irq`` rises in the cycle after the completion is counted. Software must
 acknowledge before 256 flagged completions are outstanding.
+
+Completions of one unit are in program order and those of different units
+are not (section 4), so a count does not tell which flagged instruction has
+finished. Software that waits for particular results flags the instructions
+of one unit only, such as the STOREs that write those results out.
 
 7. Resets
 =========
@@ -650,17 +671,23 @@ The two reset pins act independently.
        the error flags and the issued count are cleared. Cache windows that
        no instruction was writing keep their contents; windows being written
        are undefined. The ring registers are not changed, and ring accesses
-       keep working. ``instr_ready`` rises after the second rising edge of
-       ``clk`` after ``rst_n`` rises, so the first instruction can be
-       transferred at the third.
+       keep working. From 200 ns after the fall, STATUS reads 0 until an
+       instruction is accepted. ``instr_ready`` rises after the second rising
+       edge of ``clk`` after ``rst_n`` rises, so the first instruction can be
+       transferred at the third. A low pulse of any width, even one that
+       spans no rising edge of ``clk``, resets the core in full.
    * - ``ring_rst_n`` low
      - From the falling edge, ``ring_out_valid`` is low and incoming flits are
        dropped. IRQ_ACK (its ring copy), SCRATCH and the STATUS snapshot return
-       to 0. The core keeps running and ignores the ring until the ring reset
-       ends; its own copy of the acknowledge count is not changed. The first
+       to 0. The core keeps running. It sees the ring reset at the second or
+       third rising edge of ``clk`` after the fall and ignores the ring from
+       then until the reset ends, so a ring write that it applies at that
+       time ends with the old or the new value. Its own copy of the
+       acknowledge count is not changed by the reset. The first
        flit that the node accepts is the one sampled at the third rising edge
        of ``ring_clk`` after ``ring_rst_n`` rises. ``ring_rst_n`` must stay
-       low across at least one rising edge of ``ring_clk``. STATUS reads 0
+       low across at least one rising edge of ``ring_clk``, and after that
+       edge ``ring_clk`` may stop while ``ring_rst_n`` is low. STATUS reads 0
        until the first snapshot after the reset arrives, within 200 ns.
 
 In ``test_mode`` both internal resets follow their pins directly, so that scan

@@ -95,7 +95,7 @@ placement can group the units.
      - wrappers
      - 200
 
-The number of lanes is set by the define ``MXU_LANES`` (default 4), read into
+The number of lanes is set by the define ``MXU_LANES`` (default 2), read into
 ``mxu_pkg::LANES``. It may be 4 or 2. A 4-row tile does not divide evenly over
 three lanes, so 3 is not supported. Placed cells are projected as synthesized
 cells x 1.15 + 3,000 (hold buffers at the bank inputs), and LANES is the value
@@ -125,7 +125,7 @@ the sign-off configuration.
    * - shift
      - 10 ns
      - 10 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1, ``scan_en`` timed as an input with 4,000 ps
 
 2.2 Resets
 ----------
@@ -137,8 +137,13 @@ synchronous. Its output follows the pin in ``test_mode``. Every other
 flip-flop resets synchronously from that output. Every handshake output
 (``instr_ready``, each AXI ``*valid`` and ``*ready``, ``ring_out_valid``) and
 ``irq`` is ANDed with the synchronized reset, so it falls with the reset pin
-and not two edges later. A third synchronizer brings ``ring_rst_n`` into the
-core domain, so that the core ignores the ring while the ring is in reset.
+and not two edges later. A third synchronizer, an ``mxu_sync_bit`` in
+``mxu_core_regs``, brings ``ring_rst_n`` into the core domain, so that the
+core ignores the ring while the ring is in reset. It synchronizes the
+assertion as well as the release, because the counters, error flags and
+``irq`` keep running through a ring reset and must see it only at ``clk``
+edges. The core therefore takes a ring reset two or three ``clk`` edges after
+the pin falls.
 
 2.3 Crossings
 -------------
@@ -168,13 +173,19 @@ synchronized.
        the toggle as acknowledge.
    * - Ring reset
      - ring to core
-     - ``mxu_reset_sync`` in the core domain.
+     - ``mxu_sync_bit`` in the core domain, for both edges.
 
 Each side restarts cleanly when either domain is reset. On a core reset the
 core's copy of the last write toggle is loaded from the synchronized toggle,
 so a write made before the reset is not applied again. A ring reset clears
-the ring's toggles; the core, which holds its copy at the synchronized value
-while the ring reset lasts, sees no change.
+the ring's toggles together with the held index and data. The core holds its
+side at zero while it sees the reset, and a toggle change that the reset
+makes before that carries index 0 and changes nothing. One case is left open.
+The node's registers reset synchronously, so a fall of ``ring_rst_n`` inside
+the setup window of their clearing edge can clear the toggle and leave the
+index and data for one more ring cycle. If the core sees that toggle change
+before it sees the reset, it applies the last IRQ_ACK or ERROR_CLEAR once
+more, which can clear an error flag set after that write.
 
 3. Matrix cache
 ===============
@@ -456,7 +467,8 @@ only four accumulators). The target is then 18,200 cycles.
 ADD, SUB and MUL read one window of each source (A on RP0, B on RP1, window
 order) and write one window. Both reads use all eight banks, so they are
 granted in different cycles, and a window takes 9 cycles at two lanes and 7
-at four. Add is
+at four, measured as the copy rate of section 12, from 64- and 16-window
+instructions. Add is
 a * 1.0 + b, subtract a * 1.0 + (-b), and multiply a * b + (-0.0), so the
 signs of zero are those of IEEE add and multiply. The lanes never stall: the
 sequencer issues a window only when space in the result buffers is
@@ -480,7 +492,8 @@ in the same cycle and written into the SRAM at edge 2n + 9, so three windows
 are in the engine and one window moves every two cycles.
 The engine keeps a 3-window buffer and a credit: a read is requested only when
 a buffer entry is free, so a denied write stalls new reads and loses nothing.
-FILL and IDENTITY write one window every two cycles with no reads.
+FILL and IDENTITY write one window every two cycles with no reads, measured
+as the copy rate of section 12, from 64- and 16-window instructions.
 
 4.6 DMA
 -------
@@ -581,7 +594,10 @@ are also sent to the core through the register-write crossing. STATUS is the
 latest snapshot received from the core. ``mxu_core_regs`` lives in the core
 domain: it counts flagged completions and issued instructions, keeps the
 error flags and the core copy of the acknowledge count, drives ``irq``, and
-sends the status snapshot.
+sends the status snapshot. The counts and error flags are two register stages
+after their events (one in the dispatcher and one here), and ``busy`` and
+the queue occupancy are registered once more before the snapshot, so that
+every field of one snapshot describes the same ``clk`` cycle.
 
 8. Test
 =======
