@@ -934,12 +934,13 @@ specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
 ``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
 
 Sign-off runs mutants on the RTL with this testbench. Its mutants check on the
-RTL of commit ddb6095 (sign-off 1.6d,
-``signoff run signoff/hillstar_mxu.toml --only bench,mutants -j 3``, default
-build of 2 lanes) caught 29 of the 30 drawn mutants and 19 of the 20 drawn in
-control logic. Two mutants survive. Both were shown to change no output of the
-block, so no testbench case can catch them. Each was reproduced as an edit of
-an RTL copy and checked in three ways.
+RTL of commit 0c1b3ea (sign-off 1.6d,
+``signoff run signoff/hillstar_mxu.toml --only lock,design,bench,coverage,mutants -j 3``,
+default build of 2 lanes) caught 29 of the 30 drawn mutants and 18 of the 20
+drawn in control logic. Three mutants survive. Two were shown to change no
+output of the block, so no testbench case can catch them. Each was reproduced
+as an edit of an RTL copy and checked in three ways. The third acts only in
+``test_mode``, which the testbench holds low.
 
 The miter proof (``make equivalence``) builds a miter of the RTL and the
 mutant, models every clock gate and latch, starts every register at zero,
@@ -987,6 +988,13 @@ The results are given in the table below.
        whole sequencer was still undecided after 30 minutes, and abc dprove
        and scorr with pdr on its model were undecided after 10 minutes. The
        lockstep run found no output difference at either lane count.
+   * - ``mxu_core_regs`` ``test_mode`` stuck at 0 in ``ring_active_n``
+     - Not equivalent. In ``test_mode`` the core registers would then take
+       the ring reset through the synchronizer instead of from the pin. The
+       testbench runs in the functional mode only. The ring unit bench
+       (``make unit-ring``) drives ``test_mode`` high and checks that both
+       edges of ``ring_rst_n`` reach ``ring_active_n`` at once, and fails on
+       this mutant planted in an RTL copy.
    * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
      - Equivalent at the block outputs. The miter proof
        (``make unit-equivalence``, 54 s) shows that ``valid`` is the same in

@@ -46,6 +46,7 @@ module ring_tb;
 
   logic        rst_n         = 1'b0;
   logic        ring_rst_n    = 1'b0;
+  logic        test_mode     = 1'b0;
   logic        ring_in_valid = 1'b0;
   logic [47:0] ring_in_data  = 48'd0;
   logic [2:0]  cpl_flagged   = 3'd0;
@@ -104,7 +105,7 @@ module ring_tb;
     .clk               (clk),
     .rst_n             (core_reset_sync),
     .ring_rst_n        (ring_rst_n),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .write_toggle      (write_toggle),
     .write_index       (write_index),
     .write_data        (write_data),
@@ -385,7 +386,9 @@ module ring_tb;
   end
 
   always @(posedge ring_rst_n) begin
-    check_release(clk, ring_active_n, "ring reset in the core domain");
+    if (!test_mode) begin
+      check_release(clk, ring_active_n, "ring reset in the core domain");
+    end
   end
 
   always @(posedge rst_n) begin
@@ -418,7 +421,7 @@ module ring_tb;
   end
 
   always @(u_regs.write_strobe or u_regs.acknowledged_next or u_regs.clear_mask) begin
-    if (core_reset_sync === 1'b1 && $realtime != last_core_edge && $realtime > 0) begin
+    if (core_reset_sync === 1'b1 && !test_mode && $realtime != last_core_edge && $realtime > 0) begin
       fail($sformatf("next state of the core registers changed between clk edges (strobe %b, ack %02h, clear %03b)",
                      u_regs.write_strobe, u_regs.acknowledged_next, u_regs.clear_mask));
     end
@@ -1154,6 +1157,33 @@ module ring_tb;
     $display("edge checks %0d", edge_checks);
   endtask
 
+  // In test_mode the core registers take the ring reset pin directly, so
+  // that scan controls it
+  task automatic test_mode_test();
+    $display("test mode reset bypass");
+    core_idle();
+    wait_ring_flush();
+    @(negedge clk);
+    test_mode = 1'b1;
+    #0.3;
+    ring_rst_n = 1'b0;
+    #0.001;
+    if (ring_active_n !== 1'b0) begin
+      fail("ring reset did not reach the core registers at once in test_mode");
+    end
+    ring_cycles(2);
+    #0.3;
+    ring_rst_n = 1'b1;
+    #0.001;
+    if (ring_active_n !== 1'b1) begin
+      fail("ring reset release did not reach the core registers at once in test_mode");
+    end
+    @(posedge ring_reset_sync);
+    @(negedge clk);
+    test_mode = 1'b0;
+    core_cycles(8);
+  endtask
+
   task automatic random_test(input int cycles);
     $display("random traffic");
     ring_random = 1'b1;
@@ -1187,6 +1217,7 @@ module ring_tb;
     ring_reset_test();
     snapshot_test();
     ring_reset_write_test();
+    test_mode_test();
     random_test(800);
 
     $display("flits %0d  responses %0d  forwarded %0d", flits_checked, responses_checked, forwarded_checked);
