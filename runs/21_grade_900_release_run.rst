@@ -16,7 +16,7 @@ continues it there: make found every stage up to global routing up to date
 and started at detailed routing. The run spans more than one working
 session and is resumed from the last stage with its line in
 ``build/900/flow/stage_times.txt``. This record covers the run as far as
-it has gone, and it is extended as the run goes on.
+it went.
 
 For part of its detailed routing the router was stopped (``SIGSTOP``) for
 about 10 minutes while run 20's sign-off ran, so that the two jobs did not
@@ -101,15 +101,22 @@ written, 2 h in, with the violation counts of its first eight passes::
     0: 17,441   1: 3,476   2: 2,498   3: 1,046   4: 493   5: 285   6: 169   7: 151
 
 Run 20's second attempt went from 13,013 after its first pass to 2 at pass
-16, so this round converges more slowly. The session ended with the round
-still routing; the next session resumes from the last stage line, which
-reruns the first round from the routed database.
+16, so this round converges more slowly.
 
-5. Open Items
+5. End of the Run
+=================
+
+The run ended there. The session stopped while the second attempt of the
+first round was routing, and the build machine was replaced before the
+next session, so the build folder, and with it the routed database, was
+lost. The run was not repeated: the RTL changed after it (commit 0c1b3ea,
+run 22), so the grade has no layout of the current RTL.
+
+6. Open Items
 =============
 
-- The repair rounds, finishing, the views, the project's checks, the
-  sign-off with ``--record``, the view read-backs and the abstract check
-  against the 800 MHz block are still to run.
+- The grade's layout of the current RTL, its repair rounds, finishing, the
+  views, the project's checks, the sign-off with ``--record``, the view
+  read-backs and the abstract check against the 800 MHz block.
 - The clock skew of the grade's tree, 78.6 ps at SS at global routing in
   run 18 against the grade's 55.6 ps, is listed in ``signoff/pending``.

@@ -195,7 +195,8 @@ produce the figure.
      - 10,659
    * - 21
      - repair on the routed database, 900 MHz grade (release run of
-       b064d1f, after run 20); routed database before the repair
+       b064d1f, after run 20), ended with the lost build folder; routed
+       database before the repair
      - 24.6
      - 0.0
      - -15.9
@@ -302,4 +303,5 @@ followed and the figures before and after.
      - ``21_grade_900_release_run.rst``
      - The 900 MHz grade's release run of b064d1f: the router reaches 0
        violations in pass 29 and the routed database meets setup at
-       1,111 ps by +24.6 ps at SS; the repair rounds and sign-off follow
+       1,111 ps by +24.6 ps at SS; the run ended in its first repair round
+       when the build folder was lost with the machine
