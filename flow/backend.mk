@@ -45,8 +45,9 @@ GRT_OVERFLOW_PASSES  ?= 20
 ROUTE_WITH_OVERFLOW  ?= 0
 
 # The default chain finishes the database repaired on its routed parasitics,
-# with a second round for slew on the wires that the first one routed.
-ROUTED_ODB              ?= $(FLOW_BUILD)/5_4_slew.odb
+# with a second round for slew on the wires that the first one routed and a
+# third for setup and hold on the parasitics of the second.
+ROUTED_ODB              ?= $(FLOW_BUILD)/5_5_hold.odb
 ECO_SPEF_DIR            ?=
 ECO_NEIGHBOUR_UM        ?= 0
 ECO_ROUTE_RETRIES       ?= 4
@@ -93,7 +94,7 @@ endef
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/final.gds
-eco: $(FLOW_BUILD)/5_4_slew.odb
+eco: $(FLOW_BUILD)/5_5_hold.odb
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/scripts/cts.tcl $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,4_cts,cts.tcl)
@@ -128,6 +129,12 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(ECO_INPUTS)
 
 $(FLOW_BUILD)/5_4_slew.odb: $(FLOW_BUILD)/5_3_eco.odb $(ECO_INPUTS)
 	$(call run_eco,$<,5_4_slew,slew,$(BACKEND_BUILD)/5_3_eco.spef)
+
+# Rebuilt wires can move hold after the first round repaired it (run 22,
+# bank 7 at FF), so the last round repairs setup and hold again. With
+# nothing to repair it passes the database on unchanged.
+$(FLOW_BUILD)/5_5_hold.odb: $(FLOW_BUILD)/5_4_slew.odb $(ECO_INPUTS)
+	$(call run_eco,$<,5_5_hold,timing,$(BACKEND_BUILD)/5_4_slew.spef)
 
 $(FLOW_BUILD)/final.gds: $(ROUTED_ODB) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/stream_gds.py $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,6_final,finish.tcl)

@@ -106,9 +106,9 @@ if {[file exists $drc_report]} {
 }
 
 # Wires of every net on a new, resized or moved cell are rebuilt, and so are
-# those of the cells beside them. The router keeps an untouched pin's old
-# access, which a new neighbour can block: detailed routing then stops with
-# DRT-1231 on that pin.
+# the signal nets of the cells beside them. The router keeps an untouched
+# pin's old access, which a new neighbour can block: detailed routing then
+# stops with DRT-1231 on that pin.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -156,15 +156,28 @@ foreach inst $changed {
   }
 }
 
+# A clock net keeps its wires unless one of its pins is on a changed cell.
+# Rebuilt beside a new hold buffer, the net into bank 7's clock buffer was
+# routed 22 ps slower in run 22, after the round had repaired hold.
+set changed_names [dict create]
+foreach inst $changed { dict set changed_names [$inst getName] 1 }
+set clock_nets_kept [dict create]
 set touched [dict create]
 dict for {name inst} $rebuilt {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_names $name]} {
+      dict set clock_nets_kept [$net getName] 1
+      continue
+    }
+    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $violation_nets { dict set touched $name $net }
+foreach name [dict keys $touched] { dict unset clock_nets_kept $name }
 puts "ECO cells changed: [llength $changed], cells with rebuilt wires: [dict size $rebuilt], nets: [dict size $touched]"
+puts "ECO clock nets kept beside changed cells: [dict size $clock_nets_kept]"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -201,12 +214,12 @@ foreach pin [lsort -unique $access_pins] {
         [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
     }
   }
-  puts "ECO access pin $pin: wires of $nets more nets rebuilt within 1 um"
+  puts "ECO access pin $pin: wires of $nets more nets rebuilt within 1 um, clock nets kept"
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
