@@ -46,7 +46,8 @@ endef
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-.PHONY: views views-check views-check-netlist views-check-liberty views-check-liberty-fault FORCE
+.PHONY: views views-check views-check-netlist views-check-liberty views-check-liberty-fault \
+        views-check-scan-enable views-check-scan-enable-fault FORCE
 
 # One corner a session: with both loaded, the fast model gets the slow
 # clock-to-output.
@@ -100,7 +101,8 @@ $(VIEWS_BUILD)/%.sdc: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(DESIGN_TOP).spef 
 # -----------------------------------------------------------------------------
 # Read-back checks
 # -----------------------------------------------------------------------------
-views-check: views-check-netlist views-check-liberty views-check-liberty-fault
+views-check: views-check-netlist views-check-liberty views-check-liberty-fault \
+             views-check-scan-enable views-check-scan-enable-fault
 
 # Sign-off figures of each mode and corner, in ps, rewritten only when they
 # change, so that another VIEWS_SIGNOFF takes effect
@@ -160,4 +162,37 @@ views-check-liberty-fault: $(VIEWS_BUILD)/$(DESIGN_TOP)_slow_late.lib $(VIEWS_BU
 	  echo "views-check-liberty-fault: the read-back failed on $$port made 20 ps optimistic, as it must"; \
 	else \
 	  echo "views-check-liberty-fault: FAIL, the read-back exited $$status on $$port made 20 ps optimistic"; false; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Scan enable in the shift mode
+# -----------------------------------------------------------------------------
+# Every SE pin of the hand-off netlist must have a setup and a hold check from
+# scan_en under the stand-alone shift constraints, and meet both.
+SCAN_ENABLE_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/scan_enable_$(corner).txt)
+
+define report_scan_enable
+	SEQ_DIR=$(VIEW_SEQ_DIR) VIEW_CORNER=$(1) VIEWS=$(VIEWS_BUILD) SCAN_EN_DELAY_PS=$(2) RESULT=$(3) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/scan_enable_report.tcl
+endef
+
+views-check-scan-enable: $(SCAN_ENABLE_CHECKS)
+
+$(VIEWS_CHECK)/scan_enable_%.txt: $(VIEWS_BUILD)/shift_%.sdc $(VIEWS_BUILD)/$(DESIGN_TOP).v \
+    $(VIEWS_BUILD)/$(DESIGN_TOP).spef scripts/scan_enable_report.tcl scripts/view_ports.tcl \
+    $(VIEW_SEQ_DIR)/clock_gates.txt
+	mkdir -p $(VIEWS_CHECK)
+	$(call report_scan_enable,$*,,$@.part) \
+	  > $(VIEWS_CHECK)/scan_enable_$*.log 2>&1 || { tail -n 40 $(VIEWS_CHECK)/scan_enable_$*.log; false; }
+	mv $@.part $@
+	cat $@
+
+# The report must fail when scan_en arrives 9,990 ps into the 10 ns period.
+views-check-scan-enable-fault: $(VIEWS_CHECK)/scan_enable_slow.txt
+	status=0; $(call report_scan_enable,slow,9990,$(VIEWS_CHECK)/scan_enable_fault.txt) \
+	  > $(VIEWS_CHECK)/scan_enable_fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^worst setup slack: -" $(VIEWS_CHECK)/scan_enable_fault.txt; then \
+	  echo "views-check-scan-enable-fault: the report failed with scan_en at 9,990 ps, as it must"; \
+	else \
+	  echo "views-check-scan-enable-fault: FAIL, the report exited $$status with scan_en at 9,990 ps"; false; \
 	fi
