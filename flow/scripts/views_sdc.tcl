@@ -76,7 +76,12 @@ close $file
 set clock_of {}
 set out {}
 set block ""
+set flow_block ""
 foreach line $lines {
+  if {$flow_block ne ""} {
+    if {$line eq "\}"} { set flow_block "" }
+    continue
+  }
   if {$block ne ""} {
     if {$line eq "\}"} {
       set block ""
@@ -103,6 +108,12 @@ foreach line $lines {
   if {[info exists skip_rule]} {
     unset skip_rule
     if {[string match "# ----*" $line]} continue
+  }
+
+  # Constraints of the implementation flow alone are left out
+  if {[regexp {^if \{!\[info exists ::env\(SIGNOFF_MODE\)\]\} \{$} $line]} {
+    set flow_block $line
+    continue
   }
 
   # The layout has its tree, and sign-off holds the functional test controls
@@ -149,7 +160,7 @@ foreach line $lines {
   }
   lappend out $line
 }
-if {$block ne ""} { error "$source_sdc: unterminated block: $block" }
+if {$block ne "" || $flow_block ne ""} { error "$source_sdc: unterminated block: $block$flow_block" }
 if {[dict size $clock_of] != [dict size $arrivals]} { error "$source_sdc: not every mean arrival was written out" }
 
 set file [open $target w]
