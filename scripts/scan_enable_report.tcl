@@ -36,42 +36,60 @@ proc main {} {
   # ---------------------------------------------------------------------------
   # Every SE pin, of the scan flip-flops and of the clock gates
   # ---------------------------------------------------------------------------
+  # Times are in the constraints' unit, ps. Every scan flip-flop must have a
+  # setup check from scan_en, and a hold check unless it is clocked by
+  # ring_clk, whose crossings carry no hold check. The clock gates' SE pins
+  # are held at 1 by test_mode and have no check.
   set pins [get_pins -hierarchical */SE]
   if {![llength $pins]} { error "no SE pin found" }
   set flops 0
+  set ring_flops 0
   set gates 0
+  set gates_held 0
   set untimed {}
   set worst_setup 1e30
   set worst_hold 1e30
   set latest -1e30
   foreach pin $pins {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    set master [get_property [get_cells $cell] ref_name]
-    if {[string match ICG* $master]} { incr gates } else { incr flops }
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      incr gates
+      if {[sta::pin_sim_logic_value $pin] eq "1"} { incr gates_held }
+      continue
+    }
+    incr flops
+    set clocks [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks]
+    set ring [expr {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "ring_clk"}]
+    if {$ring} { incr ring_flops }
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e9 || abs($hold) > 1e9} {
+    if {![string is double -strict $setup] || abs($setup) > 1e9} {
       lappend untimed [get_full_name $pin]
       continue
     }
     set worst_setup [expr {min($worst_setup, $setup)}]
-    set worst_hold [expr {min($worst_hold, $hold)}]
     if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       set latest [expr {max($latest, $arrival)}]
     }
+    if {![string is double -strict $hold] || abs($hold) > 1e9} {
+      if {!$ring} { lappend untimed [get_full_name $pin] }
+      continue
+    }
+    set worst_hold [expr {min($worst_hold, $hold)}]
   }
 
   set lines [list "scan_en in the shift mode at $tag" \
-               "SE pins: [llength $pins] ($flops scan flip-flops, $gates clock gates)" \
-               "SE pins without a setup and a hold check: [llength $untimed]"]
+               "SE pins of scan flip-flops: $flops, $ring_flops of them on ring_clk without a hold check" \
+               "SE pins of clock gates: $gates, $gates_held held at 1 by test_mode" \
+               "scan flip-flop SE pins missing a check: [llength $untimed]"]
   if {[llength $untimed]} {
     lappend lines "MISS, for example: [lrange $untimed 0 4]"
   }
-  lappend lines [format "latest arrival at an SE pin: %.1f ps" [expr {$latest * 1e12}]] \
-    [format "worst setup slack: %.1f ps" [expr {$worst_setup * 1e12}]] \
-    [format "worst hold slack: %.1f ps" [expr {$worst_hold * 1e12}]]
-  set misses [expr {[llength $untimed] + ($worst_setup < 0) + ($worst_hold < 0)}]
+  lappend lines [format "latest arrival at an SE pin: %.1f ps" $latest] \
+    [format "worst setup slack: %.1f ps" $worst_setup] \
+    [format "worst hold slack: %.1f ps" $worst_hold]
+  set misses [expr {[llength $untimed] + ($gates_held != $gates) + ($worst_setup < 0) + ($worst_hold < 0)}]
   lappend lines [expr {$misses ? "FAIL" : "PASS"}]
   foreach line $lines { puts $line }
 

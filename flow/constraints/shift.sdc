@@ -87,6 +87,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to
 # Hold across the lockup latch is ensured by its half-period transparency
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# scan_en reaches the 165 scan flip-flops of the ring too. Its clk budget
+# holds for them as for the core, within the shift period, and not the
+# crossing bound below, which is meant for synchronizers. Their hold from
+# scan_en stays unchecked with the other crossings.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 # Core to ring data passes two-flop synchronizers
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The synchronizer's first stage may capture either value, so hold is not checked
