@@ -77,20 +77,9 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
-# scan_en also reaches the 165 scan flip-flops of the ring, and has the
-# same budget against ring_clk for them
-set_input_delay {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_clock -min 0    -add_delay [get_ports scan_en]
-
 # -----------------------------------------------------------------------------
 # Crossings and resets
 # -----------------------------------------------------------------------------
-# scan_en is timed into each domain against that domain's clock above. Its
-# paths referenced to the other clock would take the one-period crossing
-# bound below, which is meant for synchronizers, so they are cut.
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_nets scan_en] -to [get_clocks clk]
-
 # Chain 7 passes from the ring flip-flops through a lockup latch into core
 # flip-flops. The latch holds the data for half a ring_clk period, and the
 # functional crossings are synchronizers, so one core period bounds them.
@@ -98,8 +87,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to
 # Hold across the lockup latch is ensured by its half-period transparency
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Core to ring data passes two-flop synchronizers
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Core to ring data passes two-flop synchronizers. The bound starts at the
+# core's registers, so scan_en, a clk input that also reaches the 165 scan
+# flip-flops of the ring, keeps its budget there at the shift period.
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 # The synchronizer's first stage may capture either value, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
