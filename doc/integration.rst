@@ -3,8 +3,8 @@ Hillstar-MXU Integration Notes
 ==========================================
 
 Hillstar-MXU is delivered as one flat ASAP7 hard macro with the top cell
-``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 13,143 scan
-flip-flops (run 20), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
+``hillstar_mxu``. It holds eight ``fakeram_256x64`` banks and 13,155 scan
+flip-flops (run 22), runs on ``clk`` at 800 MHz and on ``ring_clk`` at
 50 MHz, and meets the SoC at an instruction port, an AXI4 manager port, an
 interrupt, the configuration ring and eight scan chains. The function of
 each port is specified in the Hillstar-MXU Interface Specification.
@@ -25,14 +25,14 @@ stage no longer recomputes it from the netlist. It was derived from the cell
 area of that netlist with scan flip-flops (8,618.7 um2) as the Hillstar-MXU
 Specification, section 9.1, describes, and gives a starting utilization of
 46.9% (run 03, ``build/flow/floorplan.rpt``). A SoC floorplan can plan with
-this size. Run 20, the build of release 1.2 (commit b064d1f), routed the same
-outline and floorplan, and the views of section 1.2 come from that layout.
+this size. Run 22, the build of release 1.3, routed the same outline and
+floorplan, and the views of section 1.2 come from that layout.
 The block is not signed off yet (section 8).
 
 The banks are placed as listed below (run 03, ``build/flow/place.odb``). The
 routed layouts of runs 13 and 15 (``build/flow/final.odb``) hold them at the
 same positions and orientations, and the layout check of ``make checks``
-found them there in run 20. Each position is the lower-left corner of the
+found them there in run 22. Each position is the lower-left corner of the
 bank's 16.720 x 42.000 um abstract.
 
 .. list-table::
@@ -91,7 +91,7 @@ bank's 16.720 x 42.000 um abstract.
 The hand-off views are written by ``make views`` from the routed layout after
 the repair on the routed database (``build/flow/final.odb``) into the
 directory ``build/views``. They are built files that are not kept in the
-repository. The views of release 1.2 come from run 20, whose sign-off meets
+repository. The views of release 1.3 come from run 22, whose sign-off meets
 setup and hold at every corner (section 8). The rules are in
 ``flow/views.mk``, which the top-level Makefile includes. The views are
 listed below.
@@ -173,10 +173,10 @@ the drivers and loads of the constraints (``BUFx4_ASAP7_75t_L`` on every
 input, 10 fF on every output). At other transitions and loads the tables
 carry the dependence that ``write_timing_model`` measured.
 
-In run 20 the generator met that bound in five rounds at each corner, and
+In run 22 the generator met that bound in five rounds at each corner, and
 the largest remaining difference was 0.002 ps
 (``build/backend/logs/views_model_slow.log`` and ``views_model_fast.log``). The offsets it
-applied reach 31.1 ps on the setup arcs of the AXI inputs and 177.1 ps on
+applied reach 31.4 ps on the setup arcs of the AXI inputs and 186.2 ps on
 the hold arc of ``irq`` at SS, as the header of
 ``hillstar_mxu_slow_late.lib`` and ``hillstar_mxu_slow_early.lib`` lists.
 
@@ -212,7 +212,7 @@ replace the reference pin. The late arrival is added to each max input delay
 and subtracted from each max output delay, and the early arrival likewise
 for the min delays. Each file names the register and the two arrivals in its
 comments, and says that it is generated and from what. The arrivals of
-run 20, taken from those comments, are listed below in ps.
+run 22, taken from those comments, are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -225,37 +225,37 @@ run 20, taken from those comments, are listed below in ps.
      - Early
    * - func, shift
      - SS
-     - ``u_divider/divisor_window[215]_reg``
-     - 330.502
-     - 287.333
+     - ``u_divider/divisor_mantissa[10]_reg``
+     - 351.495
+     - 306.769
    * - func, shift
      - FF
-     - ``u_cache/u_read_adapter1/high_q[54]_reg``
-     - 198.358
-     - 172.861
+     - ``u_lanes/g_lane[0].u_fma/partial_row[0][86]_reg``
+     - 211.049
+     - 186.268
    * - both
      - SS
-     - ``u_ring/scratch[14]_reg`` (``ring_clk``)
-     - 88.273
-     - 74.413
+     - ``u_ring/status[27]_reg`` (``ring_clk``)
+     - 88.230
+     - 74.365
    * - both
      - FF
-     - ``u_ring/scratch[14]_reg`` (``ring_clk``)
-     - 52.078
-     - 44.571
+     - ``u_ring/write_data[4]_reg`` (``ring_clk``)
+     - 51.906
+     - 44.335
 
 The rows without a clock name are those of ``clk``. The mean arrival of
-``clk`` that the sessions measured, 308.918 ps at SS and 185.603 ps at FF in
-both modes, equals that of sign-off's clock checks in run 20 (308.9 ps and
-185.6 ps), so both modes name the same registers. The sessions read the
+``clk`` that the sessions measured, 329.132 ps at SS and 198.660 ps at FF in
+both modes, equals that of sign-off's clock checks in run 22 (329.1 ps and
+198.7 ps), so both modes name the same registers. The sessions read the
 clock gates without the condition of their falling arc (section 1.3), which
 keeps the 10,203 registers behind the gates in the mean in the shift mode.
 In run 15, before that change, the shift files took the mean over the free
 registers only and named other registers, whose early arrivals lay 15.4 ps
 (SS) and 10.1 ps (FF) below those of the functional files. The hold slack
 of every core port in the shift mode moved by that amount, in opposite
-directions for inputs and outputs. The views of release 1.2 do not have
-that difference.
+directions for inputs and outputs. The views of releases 1.2 and 1.3 do
+not have that difference.
 
 The SDC files propagate the clocks and set the derates. Sign-off also times
 recovery, removal and clock gating checks, which the read-back of
@@ -275,7 +275,7 @@ worst setup and hold slack with the sign-off figures in
 ``$(SIGNOFF_OUT)/report.json`` within 2 ps. It also compares the worst setup
 and hold slack of each port group of the SDC with those that the same
 constraints give with the reference pins, in the session that wrote the SDC,
-within the same tolerance. The results for run 20 are listed below, in ps,
+within the same tolerance. The results for run 22 are listed below, in ps,
 against its full sign-off (``make views-check``, ``build/signoff/full``).
 
 .. list-table::
@@ -291,32 +291,32 @@ against its full sign-off (``make views-check``, ``build/signoff/full``).
    * - func
      - SS
      - setup, hold
-     - 54.723, 11.660
-     - 54.723, 11.660
+     - 71.230, 19.770
+     - 71.230, 19.770
      - pass
    * - func
      - FF
      - setup, hold
-     - 343.284, 2.893
-     - 343.283, 2.893
+     - 352.113, 4.843
+     - 352.113, 4.843
      - pass
    * - shift
      - SS
      - setup, hold
-     - 800.825, 11.660
-     - 800.825, 11.660
+     - 767.388, 19.770
+     - 767.388, 19.770
      - pass
    * - shift
      - FF
      - setup, hold
-     - 1,015.044, 2.893
-     - 1,015.044, 2.893
+     - 998.299, 4.843
+     - 998.299, 4.843
      - pass
 
 Every port group agrees with the reference pins within 0.001 ps in both
 modes and corners. The script also counts the registers that a clock
 reaches on one edge only, as a miss, because their checks would otherwise
-drop out of the worst slack unseen. In run 20 it counted none. In run 15 it
+drop out of the worst slack unseen. In runs 20 and 22 it counted none. In run 15 it
 read the kit's sequential libraries, and in the shift mode these were the
 10,203 registers behind the clock gates (section 1.2), so the shift
 read-back of release 1.1 missed at both corners (hold 4.2 ps at SS against
@@ -331,7 +331,7 @@ changes no arc of the function. ``flow/scripts/clock_gate_libs.py`` writes
 such copies at run time, 10 arcs a file, and since run 17 the sessions of
 the stand-alone constraints and the netlist read-back read them. In the
 trial of run 17 (placement estimates, ``runs/17_timing_models.rst``) and in
-run 20 on the release layout the shift read-back then counted no register
+runs 20 and 22 on the release layouts the shift read-back then counted no register
 reached by one edge, and its hold equalled the functional hold at both
 corners, as sign-off reads it. The functional figures did not change.
 
@@ -360,15 +360,14 @@ own derates to the macro counts them twice, which is pessimistic.
 ``make views-check`` then reads a late model of SS in which the setup arc
 of the input with the least setup slack is made 20 ps optimistic
 (``scripts/model_fault.py``), and fails unless the read-back fails on that
-port. In run 20, on the release layout, both models passed at SS and FF
-with no port more than 0.002 ps from the netlist, and the faulty model
-failed on ``axi_wready``, as in the trial of run 17 on placement estimates.
-The largest differences of run 20, model less block with positive
-optimistic, were 0.002 ps: the hold of ``axi_awvalid`` (FF) and
-``axi_wvalid`` (SS), the setup of ``ring_in_valid`` at both corners and the
-hold of ``ring_out_valid`` (SS), in ``build/views/check/liberty_slow.txt``
-and ``liberty_fast.txt``. The tolerance of 1 ps stands against them as
-stated above.
+port. In run 22, on the release layout, both models passed at SS and FF
+with no port more than 0.003 ps from the netlist, and the faulty model
+failed on ``axi_rresp[0]`` (``axi_wready`` in run 20). The largest
+differences of run 22, model less block with positive optimistic, were
+0.003 ps at SS on the setup of ``ring_in_data[31]``, pessimistic, and
+0.002 ps at FF on the hold of ``instr_ready``, in
+``build/views/check/liberty_slow.txt`` and ``liberty_fast.txt``. The
+tolerance of 1 ps stands against them as stated above.
 
 Release 1.1 was handed over with one model of ``write_timing_model`` for
 each corner. Its read-back in run 15 compared each port group's worst slack
@@ -678,10 +677,10 @@ drops add, so the drop of the SoC grid from the chip supply to these straps
 comes on top of the block's 14 mV. The SoC grid must therefore be planned to
 leave 14 mV of the chip's total budget to the block. The power of the block
 is estimated at 40 mW, of which 24 mW are the banks at 3 mW each from the
-abstract bank model. The sign-off of run 20 gives 57.8 mW at TT on the
+abstract bank model. The sign-off of run 22 gives 58.0 mW at TT on the
 workload run of the top-level bench, 42.6 mW of it in the banks, and a static
-drop of 1.70% (11.9 mV) on ``VDD`` and 1.47% (10.3 mV) on ``VSS`` with the
-supply on the M9 pins, worst at bank 6. Both power figures are estimates,
+drop of 1.71% (12.0 mV) on ``VDD`` and 1.48% (10.3 mV) on ``VSS`` with the
+supply on the M9 pins. Both power figures are estimates,
 because the bank power comes from the abstract model.
 
 4. Routing over the block
@@ -716,8 +715,8 @@ The layout checks fail on an abstract that has an M7 shape closer than that
 to a reserved track centre or leaves an unreserved M7 track open. On the
 abstract written from the routed layout of run 13, all 931 reserved tracks
 are open and the 1,862 others are obstructed, and so they are on the
-abstract of run 20 (layout check of ``make checks``), whose routed layout
-has none of its 13,140 M7 shapes on a reserved track.
+abstract of run 22 (layout check of ``make checks``), whose routed layout
+has none of its 12,965 M7 shapes on a reserved track.
 
 5. Clocks and resets
 ====================
@@ -821,9 +820,15 @@ against ``clk`` for all others. ``scan_en`` is held at 0 in the functional
 mode, where the 560 ps input delay that the functional constraints give it has
 no effect. The shift mode times it with its 4,000 ps against the 10 ns shift
 period, so its change between the last shift cycle and capture must reach
-the SE pin of every scan flip-flop and the clock gates within the remaining
-6 ns. The implementation flow times it with the same budget and period. The registers and clock arrivals to which
-the budgets refer on the routed layout of run 20 are given in section 1.2.
+the SE pin of every scan flip-flop, in both clock domains, within the
+remaining 6 ns. The clock gates' SE pins are held at 1 by ``test_mode`` in
+that mode. The implementation flow times it with the same budget and
+period. In run 22 the scan enable check of ``make views-check`` timed all
+13,155 SE pins on the hand-off netlist, with the latest arrival at
+4,666.5 ps at SS, setup met by 5,392.9 ps at SS and hold by 33.8 ps at FF.
+The hold of the 165 flip-flops on ``ring_clk`` is not checked, as for
+every path between the two clocks. The registers and clock arrivals to which
+the budgets refer on the routed layout of run 22 are given in section 1.2.
 
 5.3 Resets
 ----------
@@ -914,9 +919,9 @@ it is not ordered against other managers.
 7. Scan and test
 ================
 
-All flip-flops except the six of the reset synchronizers are scan
-flip-flops, 13,143 in all (run 20). They form eight chains from
-``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 20, as the scan
+All flip-flops except the four of the reset synchronizers are scan
+flip-flops, 13,155 in all (run 22). They form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths in run 22, as the scan
 shift check of ``make checks`` traced them, are listed below.
 
 .. list-table::
@@ -928,16 +933,21 @@ shift check of ``make checks`` traced them, are listed below.
      - Inverting
      - ``scan_in`` clock
      - Contents
-   * - 0 to 6
-     - 1,643 each
+   * - 0 to 2
+     - 1,645 each
      - yes
      - ``clk``
      - core flip-flops
+   * - 3 to 6
+     - 1,644 each
+     - no
+     - ``clk``
+     - core flip-flops
    * - 7
-     - 1,642
+     - 1,644
      - no
      - ``ring_clk``
-     - 165 ring flip-flops, lockup latch, 1,477 core flip-flops
+     - 165 ring flip-flops, lockup latch, 1,479 core flip-flops
 
 Chain 7 starts with the 165 ring-domain flip-flops, clocked by ``ring_clk``.
 They are followed by the lockup latch ``scan_lockup_ring``, which is
@@ -946,7 +956,7 @@ flip-flop passes its scan input to its QN output inverted, so a chain of odd
 length returns the complement of the shifted pattern at ``scan_out``. The
 chains are stitched by placed location after global placement, so their
 order changes with each placement run and must be taken from the netlist of
-the hand-off views. A full load takes 1,643 shift cycles.
+the hand-off views. A full load takes 1,645 shift cycles.
 
 The test controls are used as follows.
 
@@ -970,7 +980,8 @@ The test controls are used as follows.
    * - Capture
      - 0
      - 1
-     - Not timed as a mode of its own.
+     - Not timed as a mode of its own. The shift mode times the change of
+       ``scan_en`` into capture and back (section 5.2).
 
 With ``test_mode`` high the internal resets follow their pins, the banks'
 ``ce_in`` is held low and the clock gates are open. The shift constraints
@@ -980,26 +991,22 @@ the shift. The banks are not in the chains and are not tested through them.
 8. Status of these notes
 ========================
 
-Run 20 is the release run of version 1.2, one ``make signoff`` of commit
-b064d1f in a clean clone with 12 threads, resumed across two session stops
-from the last stage with its line in ``build/flow/stage_times.txt``. It
-builds the RTL of release 1.1, with the two-stage cache write port
-(Hillstar-MXU Specification, section 3.3) and 13,143 scan flip-flops. The
-outline, floorplan, pins and supplies are those of run 07, the write port
-changes no pin, no supply and no port budget, and the clock tree gives each
-bank a leaf clock buffer of its own beside the bank's clock pin
-(Hillstar-MXU Specification, section 10.2). Against release 1.1 it changes
-the timing models (section 1.2), the shift-mode constraints and read-backs
-(section 1.3), and the router's and the repair's handling of a last
-violation; its placement differs from run 15's. The repair on the routed
-database adds 188 hold buffers and 5 slew buffers and resizes 2 cells, and
-a second round routes again the one net that the first left with an M3
-spacing violation. The pins, banks, supply straps and obstructions of run
-20's database were not compared with odb against an earlier layout, since
-no earlier final database was kept; its layout check found the banks at
-their positions and no signal port off its edge, the abstract's M7 strips
-as section 4 describes, and sign-off's grid and macro checks passed. The
-source of each group of figures is listed below.
+Run 22 is the release run of version 1.3, one ``make signoff`` of commit
+0c1b3ea in a clean clone with 12 threads, continued from its third repair
+round at commit 1731ef1 and for the views, the sign-off and the read-backs
+at commit 6bcf162. It builds the RTL of release 1.2 with three mends: every
+field of a STATUS snapshot from one ``clk`` cycle, the ring reset brought
+into the core registers through a synchronizer on both edges, and
+``scan_en`` timed in the shift mode. The block has 13,155 scan flip-flops.
+The outline, floorplan, pins and supplies are those of run 07, and no pin,
+supply or port budget changed; ``scan_en`` has no functional budget
+(section 5.2). The repair on the routed database adds 214 hold buffers
+and 16 slew buffers in three rounds. The pins, banks, supply straps and
+obstructions of run 22's database were not compared with odb against an
+earlier layout; its layout check found the banks at their positions and no
+signal port off its edge, the abstract's M7 strips as section 4 describes,
+and sign-off's grid and macro checks passed. The source of each group of
+figures is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1015,26 +1022,26 @@ source of each group of figures is listed below.
        straps, M7 obstructions on the reserved tracks
      - Run 03, ``place.odb``, and run 13, ``final.odb`` with and without the
        repair, read with odb; run 15, ``final.odb``, compared with run 13's;
-       run 20, the layout check of ``make checks``
-     - Runs 13 and 15 have the values of run 03; run 20's layout check
+       run 22, the layout check of ``make checks``
+     - Runs 13 and 15 have the values of run 03; run 22's layout check
        passes on them.
    * - Flip-flop count, scan chain lengths, lockup latch position
      - Run 13, ``scan_chains.rpt`` and the chains traced in ``final.v``;
-       run 20, the scan shift check of ``make checks`` on the hand-off
-       netlist (8 chains, 13,143 flip-flops, lengths as in section 7)
+       run 22, the scan shift check of ``make checks`` on the hand-off
+       netlist (8 chains, 13,155 flip-flops, lengths as in section 7)
      - From the routed layout.
    * - M7 obstruction strips of the abstract
      - ``hillstar_mxu.lef`` of run 13, read against the rule of section 4;
-       run 20's abstract, the layout check of ``make checks``
+       run 22's abstract, the layout check of ``make checks``
      - From the routed layout.
    * - Views, corners, clock arrivals of the stand-alone constraints,
        model offsets
-     - Run 20, ``make views`` on the release layout (section 1.2)
+     - Run 22, ``make views`` on the release layout (section 1.2)
      - From the routed and repaired layout.
    * - Read-back slack
-     - Run 20, ``make views-check`` against ``build/signoff/full``
+     - Run 22, ``make views-check`` against ``build/signoff/full``
        (section 1.3); run 15 for release 1.1
-     - Run 20 passes in both modes at both corners; run 15 missed the
+     - Run 22 passes in both modes at both corners; run 15 missed the
        shift hold and the Liberty check.
    * - Clock periods, uncertainty, derates, port budgets, drivers and loads
      - ``flow/constraints/grade_800.sdc`` (the core period),
@@ -1042,27 +1049,26 @@ source of each group of figures is listed below.
        they stand
      - Constraints.
    * - Power and static IR drop
-     - Sign-off of run 20: 57.8 mW on the workload run at TT, 1.70%
-       (11.9 mV) static drop on ``VDD``
+     - Sign-off of run 22: 58.0 mW on the workload run at TT, 1.71%
+       (12.0 mV) static drop on ``VDD``
      - Bank power is taken from the abstract model and is an estimate.
    * - Timing through the banks
      - Typical-only bank view with a 10% derate
      - Estimate.
 
-The block is not signed off. The sign-off of ``make signoff`` in run 20
-(``build/signoff/full``) gave SIGNOFF OPEN with 27 checks passed and the RTL
-proof of the final netlist open, which ``signoff/pending`` lists as a fault
-of the sign-off command. Setup and hold are met in both modes at every
-corner (+54.7 ps of setup at SS, +2.9 ps of hold at FF), and slew (worst
-313.7 ps at SS against 320 ps), capacitance, clock slew (59.1 ps at TT
-against 60 ps), routing, DRC, LVS, power and IR pass. The project's clock
-skew check (70.8 ps at SS against 62.5 ps) fails and stands in
-``signoff/pending``. The view read-backs of section 1.3 pass.
+The block is not signed off. The sign-off of run 22 (``build/signoff/full``)
+gave SIGNOFF OPEN with 26 checks passed and two open, both listed in
+``signoff/pending``: the RTL proof of the final netlist, as a fault of the
+sign-off command, and slew on 57 pins (worst 931 ps at SS against 320 ps)
+after the repair rounds' routes. Setup and hold are met in both modes at
+every corner (+71.2 ps of setup at SS, +4.8 ps of hold at FF), and
+capacitance, clock slew (33.4 ps at TT), routing, DRC, LVS, power and IR
+pass. The project's clock skew check (101.6 ps at SS and 67.8 ps at FF
+against 62.5 ps) fails and stands in ``signoff/pending``. The view
+read-backs of section 1.3 and the scan enable check of section 5.2 pass.
 
 A 900 MHz grade of the block, ``hillstar_mxu_900``, is built from the same
 RTL, outline, pins, banks and supplies at a core period of 1,111 ps, with
 the port budgets of section 5.2 unchanged (Hillstar-MXU Specification,
-section 10.4). Its release run has routed it to 0 violations and met
-setup at SS by +24.6 ps on the routed database before the repair (run 21),
-and none of its views has been built yet, so nothing in these notes
-describes it yet.
+section 10.4). It has no layout of the current RTL and none of its views
+has been built, so nothing in these notes describes it.

@@ -203,6 +203,15 @@ produce the figure.
      - 0
      - 0
      - -
+   * - 22
+     - sign-off, SIGNOFF OPEN with the RTL proof and slew open; release 1.3 (release run of 0c1b3ea,
+       third repair round and after at 1731ef1 and 6bcf162)
+     - 71.2
+     - 0.0
+     - 4.8
+     - 0
+     - 0
+     - 10,594
 
 2. Run Records
 ==============
@@ -305,3 +314,11 @@ followed and the figures before and after.
        violations in pass 29 and the routed database meets setup at
        1,111 ps by +24.6 ps at SS; the run ended in its first repair round
        when the build folder was lost with the machine
+   * - 22
+     - ``22_release_run_0c1b3ea.rst``
+     - Release 1.3, the release run of 0c1b3ea with the STATUS, ring reset
+       and ``scan_en`` mends: the first repair round leaves hold at FF
+       missed on bank 7 because it reroutes the clock net into the bank's
+       clock buffer; clock nets beside changed cells keep their wires and
+       a third round repairs hold; sign-off misses slew on 57 pins after
+       the rounds' reroutes
