@@ -178,14 +178,16 @@ synchronized.
 Each side restarts cleanly when either domain is reset. On a core reset the
 core's copy of the last write toggle is loaded from the synchronized toggle,
 so a write made before the reset is not applied again. A ring reset clears
-the ring's toggles together with the held index and data. The core holds its
-side at zero while it sees the reset, and a toggle change that the reset
-makes before that carries index 0 and changes nothing. One case is left open.
-The node's registers reset synchronously, so a fall of ``ring_rst_n`` inside
-the setup window of their clearing edge can clear the toggle and leave the
-index and data for one more ring cycle. If the core sees that toggle change
-before it sees the reset, it applies the last IRQ_ACK or ERROR_CLEAR once
-more, which can clear an error flag set after that write.
+the held index and data at the first ``ring_clk`` edge that sees it, and the
+write toggle one edge later, from a register that samples the reset. The
+node's registers reset synchronously, so a fall of ``ring_rst_n`` inside the
+setup window of an edge can be taken by some of them at that edge and by the
+others at the next. The toggle still never changes while the index holds
+the last write, so a toggle change that the reset makes carries index 0 and
+changes nothing, whether the core sees it before the reset or after it. The
+core holds its side at zero while it sees the reset. The ring's status
+acknowledge toggle also clears with the reset. If the core sees that change
+first, it only starts a new snapshot, which the node ignores while in reset.
 
 3. Matrix cache
 ===============

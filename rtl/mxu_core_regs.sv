@@ -56,10 +56,11 @@ module mxu_core_regs (
   logic ack_write;
   logic clear_write;
 
-  // Held at zero while the ring is in reset. The node clears its toggle
-  // together with the index and data, so a toggle change that the reset makes
-  // carries index 0 and changes nothing, whether it arrives before this hold
-  // or after it. A core reset leaves it running so that write_seen tracks it.
+  // Held at zero while the ring is in reset. The node clears its toggle one
+  // ring_clk edge after the index and data, so a toggle change that the reset
+  // makes carries index 0 and changes nothing, whether it arrives before this
+  // hold or after it. A core reset leaves it running so that write_seen
+  // tracks it.
   mxu_sync_bit u_write_sync (
     .clk   (clk),
     .rst_n (ring_active_n),

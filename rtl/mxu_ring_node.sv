@@ -70,15 +70,35 @@ module mxu_ring_node #(
   end
 
   // register write crossing to the core
+  logic core_write;
+  logic write_clear_n;
+
+  assign core_write = write_request && (in_index == REG_IRQ_ACK || in_index == REG_ERROR_CLEAR);
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      write_index <= 8'd0;
+      write_data  <= 32'd0;
+    end else if (core_write) begin
+      write_index <= in_index;
+      write_data  <= in_data;
+    end
+  end
+
+  // The reset falls asynchronously, so at its first edge each register may
+  // take it or miss it. The toggle clears one ring_clk edge after the reset
+  // has been sampled here, by which edge index and data have cleared: a
+  // toggle change made by the reset always carries index 0, which the core
+  // ignores, and never the last write.
+  always_ff @(posedge ring_clk) begin
+    write_clear_n <= ring_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n && !write_clear_n) begin
       write_toggle <= 1'b0;
-      write_index  <= 8'd0;
-      write_data   <= 32'd0;
-    end else if (write_request && (in_index == REG_IRQ_ACK || in_index == REG_ERROR_CLEAR)) begin
+    end else if (ring_rst_n && core_write) begin
       write_toggle <= ~write_toggle;
-      write_index  <= in_index;
-      write_data   <= in_data;
     end
   end
 

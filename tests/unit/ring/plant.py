@@ -14,6 +14,57 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 WORK = ROOT / "build" / "ring" / "plant"
 
+# write crossing of the ring node, as mended and in its old form
+WRITE_CROSSING = """\
+  // register write crossing to the core
+  logic core_write;
+  logic write_clear_n;
+
+  assign core_write = write_request && (in_index == REG_IRQ_ACK || in_index == REG_ERROR_CLEAR);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      write_index <= 8'd0;
+      write_data  <= 32'd0;
+    end else if (core_write) begin
+      write_index <= in_index;
+      write_data  <= in_data;
+    end
+  end
+
+  // The reset falls asynchronously, so at its first edge each register may
+  // take it or miss it. The toggle clears one ring_clk edge after the reset
+  // has been sampled here, by which edge index and data have cleared: a
+  // toggle change made by the reset always carries index 0, which the core
+  // ignores, and never the last write.
+  always_ff @(posedge ring_clk) begin
+    write_clear_n <= ring_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n && !write_clear_n) begin
+      write_toggle <= 1'b0;
+    end else if (ring_rst_n && core_write) begin
+      write_toggle <= ~write_toggle;
+    end
+  end
+"""
+
+WRITE_CROSSING_OLD = """\
+  // register write crossing to the core
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      write_toggle <= 1'b0;
+      write_index  <= 8'd0;
+      write_data   <= 32'd0;
+    end else if (write_request && (in_index == REG_IRQ_ACK || in_index == REG_ERROR_CLEAR)) begin
+      write_toggle <= ~write_toggle;
+      write_index  <= in_index;
+      write_data   <= in_data;
+    end
+  end
+"""
+
 # name, file, original text, planted text
 BUGS = [
     ("seen_reset_by_core", "mxu_core_regs.sv",
@@ -67,6 +118,9 @@ BUGS = [
     ("status_lane_count", "mxu_ring_node.sv",
      "{20'd0, 8'd16, 4'(LANES)}",
      "{20'd0, 8'd15, 4'(LANES)}"),
+    ("toggle_clears_with_index", "mxu_ring_node.sv",
+     WRITE_CROSSING,
+     WRITE_CROSSING_OLD),
 ]
 
 

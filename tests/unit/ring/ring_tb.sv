@@ -445,6 +445,8 @@ module ring_tb;
   realtime     previous_edge;
   logic        previous_toggle;
   logic        previous_ring_active;
+  bit          replay_window;
+  int          replay_strobes;
 
   always @(posedge clk) begin
     write_entry_t  applied;
@@ -501,7 +503,16 @@ module ring_tb;
       end
       void'(write_queue.pop_front());
     end
-    if (u_regs.write_strobe !== expect_strobe) begin
+    if (replay_window && u_regs.write_strobe && !expect_strobe) begin
+      // strobe made by the ring reset, followed by the model
+      if (write_index == REG_IRQ_ACK || write_index == REG_ERROR_CLEAR) begin
+        fail($sformatf("ring reset applied write %02h %08h again", write_index, write_data));
+      end
+      applied.index = write_index;
+      applied.data  = write_data;
+      expect_strobe = 1'b1;
+      replay_strobes++;
+    end else if (u_regs.write_strobe !== expect_strobe) begin
       fail($sformatf("write strobe %b, expected %b (sent %0.3f)", u_regs.write_strobe, expect_strobe, expect_strobe ? applied.sent : -1.0));
     end else if (expect_strobe) begin
       if (write_index !== applied.index || write_data !== applied.data) begin
@@ -1157,6 +1168,114 @@ module ring_tb;
     $display("edge checks %0d", edge_checks);
   endtask
 
+  // ring reset replay
+  // Index and data are forced to the last write until the ring edge after the
+  // reset edge, as when they miss the reset that the toggle takes. The core's
+  // ring reset input is held high for 0 to 20 clk edges after the fall, to let
+  // its synchronizer take the toggle change before the reset or after it.
+  logic [7:0]  replay_index;
+  logic [31:0] replay_data;
+
+  task automatic replay_ring_reset(input int lag);
+    @(negedge ring_clk);
+    #(RING_HALF_PERIOD - 0.001 * $urandom_range(1, 600));
+    replay_index  = write_index;
+    replay_data   = write_data;
+    replay_window = 1'b1;
+    force write_index = replay_index;
+    force write_data  = replay_data;
+    if (lag > 0) begin
+      force u_regs.ring_rst_n = 1'b1;
+    end
+    ring_rst_n = 1'b0;
+
+    fork
+      begin
+        ring_cycles(2);
+        release write_index;
+        release write_data;
+      end
+      if (lag > 0) begin
+        repeat (lag) @(posedge clk);
+        @(negedge clk);
+        release u_regs.ring_rst_n;
+      end
+    join
+
+    ring_cycles(2);
+    #(0.001 * $urandom_range(1, 19999));
+    ring_rst_n = 1'b1;
+    @(posedge ring_reset_sync);
+    core_cycles(4);
+    replay_window = 1'b0;
+  endtask
+
+  task automatic replay_write(input logic [7:0] index, input logic [31:0] data);
+    ring_write(index, data);
+    if (!write_toggle) begin
+      ring_write(index, data);
+    end
+    wait_ring_flush();
+  endtask
+
+  task automatic ring_reset_replay_test();
+    logic [31:0] value;
+    logic [7:0]  count;
+    $display("ring reset replay");
+    core_idle();
+    wait_ring_flush();
+
+    // ERROR_CLEAR, then an illegal instruction
+    for (int lag = 0; lag <= 20; lag++) begin
+      replay_write(REG_ERROR_CLEAR, 32'h0010_0000);
+      core_pulse(3'd0, 3'b001, 1'b0);
+      replay_ring_reset(lag);
+      if (u_regs.errors[0] !== 1'b1) begin
+        fail($sformatf("illegal flag cleared by a ring reset, lag %0d", lag));
+      end
+    end
+    read_status(value);
+    if (!value[20]) begin
+      fail($sformatf("STATUS %08h lost the illegal flag across ring resets", value));
+    end
+    ring_write(REG_ERROR_CLEAR, 32'h0010_0000);
+
+    // IRQ_ACK, then a completion left outstanding
+    read_status(value);
+    count = value[7:0];
+    for (int lag = 0; lag <= 20; lag++) begin
+      replay_write(REG_IRQ_ACK, {24'd0, count});
+      core_pulse(3'd1, 3'd0, 1'b0);
+      replay_ring_reset(lag);
+      if (u_regs.acknowledged !== count || !irq) begin
+        fail($sformatf("acknowledge count %02h and irq %b after a ring reset, expected %02h and 1, lag %0d",
+                       u_regs.acknowledged, irq, count, lag));
+      end
+      count++;
+    end
+    ring_write(REG_IRQ_ACK, {24'd0, count});
+
+    // IRQ_ACK, then a core reset that clears the count
+    for (int lag = 0; lag <= 20; lag++) begin
+      replay_write(REG_IRQ_ACK, 32'h0000_00A5);
+      rst_n = 1'b0;
+      core_cycles(4);
+      #0.3;
+      rst_n = 1'b1;
+      @(posedge core_reset_sync);
+      replay_ring_reset(lag);
+      if (u_regs.acknowledged !== 8'd0 || irq) begin
+        fail($sformatf("acknowledge count %02h and irq %b after a core reset and a ring reset, lag %0d",
+                       u_regs.acknowledged, irq, lag));
+      end
+    end
+
+    $display("strobes in the replay window %0d", replay_strobes);
+    if (replay_strobes == 0) begin
+      fail("the core took no toggle change before the ring reset");
+    end
+  endtask
+
   // In test_mode the core registers take the ring reset pin directly, so
   // that scan controls it
   task automatic test_mode_test();
@@ -1217,6 +1336,7 @@ module ring_tb;
     ring_reset_test();
     snapshot_test();
     ring_reset_write_test();
+    ring_reset_replay_test();
     test_mode_test();
     random_test(800);
 
