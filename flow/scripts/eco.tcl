@@ -30,9 +30,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The routed wires are the usage that the global router loads here, so the
+# reserve that the first global route kept for the detailed router is spent
+# already. Taken off the capacity once more, it made the loaded usage
+# overflow, and the rebuilt nets were planned up to 2.5 times their pins'
+# span (run 22), the cause of its slew misses.
 remove_fillers
-set_global_routing_layer_adjustment M2-M4 $::env(GRT_ADJUSTMENT)
-set_global_routing_layer_adjustment M5-M7 $::env(GRT_UPPER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M7 $::env(ECO_GRT_ADJUSTMENT)
 global_route -start_incremental
 
 # The parasitics are extracted from routed wires here, so the margins that

@@ -27,7 +27,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Clock nets without their spacing rule: $ndr_nets"
 
 # The router writes a congestion report only where tiles overflow
-foreach step {{} _design _timing} {
+foreach step {{} _design _timing _final} {
   file delete -force $reports/5_1_grt_congestion$step.rpt
 }
 
@@ -56,6 +56,15 @@ lvt_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+
+# The timing repair's buffers and resized drivers left 10 pins over the slew
+# limit (run 22, worst 339.5 ps, 392.1 ps once routed), so the electrical
+# repair runs once more on the final global routes.
+estimate_parasitics -global_routing
+repair_electrical
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_final.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -65,7 +74,7 @@ source $flow_dir/scripts/clock_report.tcl
 
 # Overflowing tiles of the last incremental route, which detailed routing reads
 set overflow 0
-set congestion $reports/5_1_grt_congestion_timing.rpt
+set congestion $reports/5_1_grt_congestion_final.rpt
 if {[file exists $congestion]} {
   set channel [open $congestion]
   set overflow [regexp -all {violation type} [read $channel]]
