@@ -690,8 +690,15 @@ Placement and global-route estimates read better than extraction by 30 ps on
 average and up to 65 ps on the worst paths after their wire capacitance was
 fitted to extraction (run 08). Repair at global routing therefore works to a
 setup margin of 40 ps, and repair on the routed database to the extracted
-slack. The nets that this repair creates are routed after it, so a second
-round repairs slew and capacitance on their extracted wires (run 15).
+slack. Slew and capacitance are repaired once more on the final global
+routes, after the timing repair's buffers and resized drivers. The nets that
+the repair on the routed database creates or rebuilds are routed after it,
+so a second round repairs slew and capacitance on their extracted wires
+(run 15), and a third setup and hold. The global route of each round plans
+with every track of the routed layout, because the loaded wires already use
+the reserve that the first global route keeps for the detailed router.
+Counted twice, that reserve made the round plan rebuilt nets up to 2.5
+times their span (run 22).
 
 10.2 Clock tree
 ---------------
@@ -731,6 +738,11 @@ arrival of ``clk`` over all register clock pins, the banks aside, as
      - 150 ps
      - 20 ps
      - 
+
+The tree builder estimates its wires at 1.4 times the average resistance
+and capacitance per micron of routed clock nets, because the routed upper
+nets of the tree come out 1.3 to 1.6 times as long as estimated, and a tree
+balanced on shorter wires has late long branches (run 22).
 
 Every clock gate drives one leaf of the tree. The flow copies a gate that
 has more than 24 flip-flops behind it, one copy for each group of up to 24
