@@ -187,7 +187,8 @@ the last write, so a toggle change that the reset makes carries index 0 and
 changes nothing, whether the core sees it before the reset or after it. The
 core holds its side at zero while it sees the reset. The ring's status
 acknowledge toggle also clears with the reset. If the core sees that change
-first, it only starts a new snapshot, which the node ignores while in reset.
+first, it at most starts a new snapshot, which the node ignores while in
+reset.
 
 3. Matrix cache
 ===============
