@@ -752,14 +752,28 @@ levels of gated and free branches. A register that the tree builder leaves
 on an upper-level net, one buffer short of the common depth, gets the
 missing buffers after the tree is built.
 
-Each bank has a leaf buffer of its own beside its clock pin. The buffer is
-fed from the net that feeds the register leaf driver nearest the pin, so a
-bank is clocked at the depth of the registers, later by the wire from that
-net to the pin. At the clock tree stage of run 13 this put the banks 3 to
-34 ps after the mean register arrival at SS. Hold at the banks' inputs is
-repaired against that arrival. Hung directly on a register leaf, as before
-run 13, a bank pin up to 40 um from the leaf made that leaf the latest of
-the tree and broke the clock slew limit on its registers (run 12).
+Each bank has a leaf buffer of its own beside its clock pin, driven by a
+branch buffer beside the driver of the net that feeds the register leaf
+driver nearest the pin. A bank is therefore clocked at the depth of the
+registers, and the wire to the pin lies on the bank's own branch. Hold at
+the banks' inputs is repaired against their arrival. Hung directly on a
+register leaf, a bank pin up to 40 um from the leaf made that leaf the
+latest of the tree and broke the clock slew limit on its registers
+(run 12). Hung on the leaf's feed net, a bank up to 90 um away delayed the
+other leaves of that net by up to 40 ps (run 23).
+
+The tree builder places its delay buffers on its own delay model, so the
+built tree is balanced once more on the timing of the placement at SS. A
+delay buffer is removed when its registers are later than the mean
+register arrival by more than half its delay and none of them would
+become the earliest. A tree buffer or clock gate whose registers are
+earlier than the mean by more than half a buffer delay gets one more
+buffer at its input, unless one of them would become the latest. Up to
+four rounds run, each on the timing of the last, and a branch nested in
+one changed in a round waits for the next. On run 23's placement the
+balance and the bank branches took the skew after the tree from 70.5 ps
+to 42.1 ps at SS and from 50.5 ps to 30.1 ps at FF, and at global routing
+from 78.3 ps to 51.5 ps at SS and from 48.9 ps to 37.5 ps at FF.
 
 10.3 Power
 ----------
