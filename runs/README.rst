@@ -212,6 +212,15 @@ produce the figure.
      - 0
      - 0
      - 10,594
+   * - 23
+     - repair on the routed database, first round (release run of 2ddd5bd),
+       ended with the working session; routed database before the repair
+     - 76.2
+     - 0.0
+     - 0.1
+     - 0
+     - 0
+     - 10,764
 
 2. Run Records
 ==============
@@ -322,3 +331,10 @@ followed and the figures before and after.
        clock buffer; clock nets beside changed cells keep their wires and
        a third round repairs hold; sign-off misses slew on 57 pins after
        the rounds' reroutes
+   * - 23
+     - ``23_release_run_2ddd5bd.rst``
+     - The release run of 2ddd5bd with the ring write mend and the repair
+       rounds planned on every track: no slew violation at global routing
+       or on the routed database; the tree's skew traced to the tree
+       builder's delay buffers and the banks' branches, and the balance of
+       ffd42c9 tried on the run's placement

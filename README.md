@@ -25,6 +25,18 @@ sign-off gave SIGNOFF OPEN with 26 checks passed and two open, both
 listed in `signoff/pending`: the RTL proof, as a fault of the sign-off
 command, and slew on 57 pins (`runs/signoff.csv`).
 
+The main branch no longer builds release 1.3's layout. Commit 40a4172
+mends a ring write that a ring reset could apply a second time
+(Hillstar-MXU Specification, section 2.3). Commit 55da459 plans the nets
+that the repair rounds rebuild on every track, so they keep routes of
+their span, and repairs slew once more on the final global routes
+(section 10.1). Commit ffd42c9 balances the clock tree on the timing of the
+placement and gives each bank a branch of its own (section 10.2). Run 23,
+one `make signoff` of commit 2ddd5bd in a clean clone, carries the first
+two mends. Its routed database had no slew or capacitance violation, and
+the run ended in its first repair round (`runs/23_release_run_2ddd5bd.rst`). No layout of the
+current tree is signed off, and the table below describes release 1.3.
+
 Setup and hold are met at every corner in both modes (+71.2 ps of setup at
 SS, +4.8 ps of hold at FF), and capacitance, routing, clock slew, DRC, LVS,
 IR drop, power, gate-level simulation, crossings, coverage and mutants
@@ -123,7 +135,8 @@ same kind: 29,549 s of stages, failed repair attempts included (detailed
 routing 13,448 s), 1,185 s of views and 52 min for the checks, the
 sign-off and the read-backs, and 15,430 s of stages for run 22 on a
 fourth, faster machine (three repair rounds and three failed attempts,
-detailed routing 5,412 s). A run that long spans more than one working
+detailed routing 5,412 s). On a fifth machine, slower again, run 23 took
+12,313 s for detailed routing alone. A run that long spans more than one working
 session and is resumed from the last stage whose line stands in
 `build/flow/stage_times.txt`. Detailed routing and the repair rounds on the
 routed database took 61% of run 15 and 84% of run 20's stage time.
@@ -143,6 +156,7 @@ exits 2 while any project check listed in `signoff/pending` fails.
 | `doc/design_review.rst` | review findings, fixes and their covering tests |
 | `doc/protocol_models.rst` | Murphi models of the dispatcher and what they found |
 | `runs/README.rst` | run table and run records |
+| `runs/scripts/` | analysis scripts and patches that the run records cite, outside the flow |
 
 ## Tools
 
