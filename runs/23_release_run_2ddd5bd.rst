@@ -5,7 +5,7 @@ Run 23: Release Run of 2ddd5bd, Ring Write Mend
 1. Purpose
 ==========
 
-Run 23 lays out the 800 MHz block again and signs it off: one
+Run 23 was to lay out the 800 MHz block again and sign it off: one
 ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` in a clean clone of
 commit 2ddd5bd with an empty build folder, from synthesis to the view
 read-backs, on a machine of the same kind as run 22's. No stage was
@@ -43,9 +43,10 @@ starts with 166 ring flip-flops (``build/flow/scan_chains.rpt``).
 
 The times below, in seconds, come from ``build/flow/stage_times.txt``. The
 machine is slower than run 22's: global placement, alone on the machine,
-took 1.76 times as long. An analysis of the clock tree with 4 threads ran
-beside the clock tree stage and one with 3 threads beside global routing
-and the first passes of detailed routing (section 8), which slowed them.
+took 1.76 times as long. Trials and analyses of the clock tree with 3 or
+4 threads ran beside global routing, detailed routing and the repair
+rounds (section 6), and run 24 beside the first repair round, which slowed
+them.
 
 The stages are listed below in seconds against run 22.
 
@@ -74,6 +75,9 @@ The stages are listed below in seconds against run 22.
    * - Detailed routing
      - 5,412, 30 passes
      - 12,313, 22 passes
+   * - Repair on the routed database, first round
+     - 449, 671 and 1,241 (attempts 0 to 2, DRT-1231) and 2,487 (attempt 3)
+     - 939 and 2,699 (attempts 0 and 1, DRT-1231) and 4,636 (attempt 2)
 
 3. Clock Tree and Global Routing
 ================================
@@ -150,28 +154,23 @@ within 1 um of that pin as well:
      - 6,942, 874
      - ``u_queue/g_entry[5].value[8]_reg/SI``
    * - 2
-     - -
-     - 7,005
-     - ended with the working session
+     - 4,636
+     - 7,005, 881, 578, 184, 101, 52, 42, 40, 40, 0
+     - routed
 
-The third attempt was still routing when the run ended, so the run has no
-repaired database, no slew figure after a repair round, no sign-off and
-no layout picture. Its build folder is not kept in the repository.
+The slack after the round (``build/backend/reports/5_3_eco_slack.txt``)
+meets setup and hold at both corners, and its electrical report
+(``5_3_eco_drv.rpt``) is empty again. In run 22 the same round left a
+worst slew of 524 ps::
 
-7. Open Items
-=============
+    scene         setup_wns    setup_tns   hold_wns     hold_tns
+    slow               76.6          0.0       20.5          0.0
+    fast              349.7          0.0        2.3          0.0
 
-- The repair rounds of commit 55da459 are not yet seen through: whether the
-  rounds that plan on every track keep slew within 320 ps after their
-  routes is not known from this run.
-- The clock skew of this run's tree, 78.3 ps at SS and 48.9 ps at FF at
-  global routing, would not meet release 1.2's 70.8 ps and 47.7 ps. The
-  balance of commit ffd42c9 was tried only through global routing on this
-  run's placement.
-- The release run of commit ffd42c9 (run 24) started in a clean clone
-  after this run's analysis and had not reached detailed routing when
-  the working session ended.
-- The RTL proof, a fault of the sign-off command (``signoff/pending``).
+The second round, for slew, found no slew or capacitance violation to
+repair, and passed the database on unchanged
+(``ECO cells changed: 0, database passed on unchanged``). The third round,
+for setup and hold, was still running when the run ended.
 
 6. Clock Skew
 =============
@@ -202,10 +201,10 @@ Commit ffd42c9 balances the built tree on the timing of the
 placement (Hillstar-MXU Specification, section 10.2) and starts each
 bank's branch one level up, with a buffer of its own beside the driver of
 the feed net. Its clock tree stage, run on this run's placement in a
-build folder of its own (``make cts``, 3 threads, with the placement
-database kept), gave the figures below. The first row is this run's tree,
-the second the balance alone, with the new buffers at the output of the
-balanced branch, and the third the commit's stage.
+build folder of its own (``make`` of the clock tree and global routing
+databases with 3 threads, the placement database kept), gave the figures
+below. The first row is this run's tree, the second the removal of delay
+buffers alone, and the third the commit's stages.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +225,6 @@ balanced branch, and the third the commit's stage.
      - 49.1
      - 70.6
      - 57.0
-   * - Balance, buffers at branch outputs
-     - 52.0
-     - 47.0
-     - -
-     - -
    * - Balance and bank branches (ffd42c9)
      - 42.1
      - 30.1
@@ -238,8 +232,20 @@ balanced branch, and the third the commit's stage.
      - 37.5
 
 The second row is ``runs/scripts/23_delay_buffer_trim.patch`` on commit
-2ddd5bd. In the third, a buffer at the output of an early clock gate took
-over the gate's load and made ``u_copy/config_clk_1``'s registers 53 ps
-later instead of about 27 ps, so the commit inserts the buffer at the
-branch's input. This run's layout keeps the tree of 2ddd5bd.
+2ddd5bd. A form of the balance that put the new buffer at the output of an
+early branch, tried once on the same placement, gave 52.0 ps at SS after
+the tree, but its buffer after the clock gate of ``u_copy/config_clk_1``
+took over the gate's load and made those registers 53 ps later instead of
+about 27 ps, so the commit inserts the buffer at the branch's input. This
+run's layout keeps the tree of 2ddd5bd.
 
+7. Open Items
+=============
+
+- The run has no final database, no sign-off and no layout picture. The
+  third repair round, finishing, the views and the checks have not run.
+- The clock skew of this run's tree, 78.3 ps at SS and 48.9 ps at FF at
+  global routing, would not meet release 1.2's 70.8 ps and 47.7 ps. The
+  balance of commit ffd42c9 is carried into run 24, which has reached
+  global routing only.
+- The RTL proof, a fault of the sign-off command (``signoff/pending``).

@@ -213,14 +213,23 @@ produce the figure.
      - 0
      - 10,594
    * - 23
-     - repair on the routed database, first round (release run of 2ddd5bd),
-       ended with the working session; routed database before the repair
-     - 76.2
+     - repair on the routed database, second round (release run of
+       2ddd5bd), ended with the working session; first round's database
+     - 76.6
      - 0.0
-     - 0.1
+     - 2.3
      - 0
      - 0
-     - 10,764
+     - 10,779
+   * - 24
+     - global routing (release run of ffd42c9), stopped at the start of
+       detailed routing
+     - 37.7
+     - 0.0
+     - 1.7
+     - 0
+     - -
+     - 10,759
 
 2. Run Records
 ==============
@@ -334,7 +343,12 @@ followed and the figures before and after.
    * - 23
      - ``23_release_run_2ddd5bd.rst``
      - The release run of 2ddd5bd with the ring write mend and the repair
-       rounds planned on every track: no slew violation at global routing
-       or on the routed database; the tree's skew traced to the tree
+       rounds planned on every track: no slew violation at global routing,
+       on the routed database or after the first repair round; the tree's skew traced to the tree
        builder's delay buffers and the banks' branches, and the balance of
        ffd42c9 tried on the run's placement
+   * - 24
+     - ``24_release_run_ffd42c9.rst``
+     - The release run of ffd42c9 repeats the trial of the balanced tree
+       on run 23's placement exactly: skew 51.5 ps at SS and 37.5 ps at FF
+       at global routing; stopped before detailed routing

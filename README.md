@@ -33,8 +33,12 @@ their span, and repairs slew once more on the final global routes
 (section 10.1). Commit ffd42c9 balances the clock tree on the timing of the
 placement and gives each bank a branch of its own (section 10.2). Run 23,
 one `make signoff` of commit 2ddd5bd in a clean clone, carries the first
-two mends. Its routed database had no slew or capacitance violation, and
-the run ended in its first repair round (`runs/23_release_run_2ddd5bd.rst`). No layout of the
+two mends. It had no slew or capacitance violation at global routing, on
+the routed database or after its first repair round, and ended in its
+third round (`runs/23_release_run_2ddd5bd.rst`). Run 24, the same for
+commit ffd42c9, reached global routing with 51.5 ps of clock skew at SS
+and 37.5 ps at FF, against 78.3 ps and 48.9 ps for run 23 at that stage,
+and goes on from there (`runs/24_release_run_ffd42c9.rst`). No layout of the
 current tree is signed off, and the table below describes release 1.3.
 
 Setup and hold are met at every corner in both modes (+71.2 ps of setup at
