@@ -170,7 +170,10 @@ worst slew of 524 ps::
 The second round, for slew, found no slew or capacitance violation to
 repair, and passed the database on unchanged
 (``ECO cells changed: 0, database passed on unchanged``). The third round,
-for setup and hold, was still running when the run ended.
+for setup and hold, found 13 hold endpoints under its 5 ps margin at FF,
+inserted 13 hold buffers and rebuilt 109 nets. Its route stood at 35
+violations after pass 3 (1,021, 93, 64, 35) when the run ended with the
+working session, so its database was not written.
 
 6. Clock Skew
 =============
@@ -243,7 +246,9 @@ run's layout keeps the tree of 2ddd5bd.
 =============
 
 - The run has no final database, no sign-off and no layout picture. The
-  third repair round, finishing, the views and the checks have not run.
+  third repair round did not finish, and finishing, the views, the checks
+  and the sign-off have not run. ``make signoff`` in the same clone would
+  go on from the third round.
 - The clock skew of this run's tree, 78.3 ps at SS and 48.9 ps at FF at
   global routing, would not meet release 1.2's 70.8 ps and 47.7 ps. The
   balance of commit ffd42c9 is carried into run 24, which has reached
