@@ -175,20 +175,28 @@ synchronized.
      - ring to core
      - ``mxu_sync_bit`` in the core domain, for both edges.
 
-Each side restarts cleanly when either domain is reset. On a core reset the
-core's copy of the last write toggle is loaded from the synchronized toggle,
-so a write made before the reset is not applied again. A ring reset clears
-the held index and data at the first ``ring_clk`` edge that sees it, and the
-write toggle one edge later, from a register that samples the reset. The
-node's registers reset synchronously, so a fall of ``ring_rst_n`` inside the
-setup window of an edge can be taken by some of them at that edge and by the
-others at the next. The toggle still never changes while the index holds
-the last write, so a toggle change that the reset makes carries index 0 and
-changes nothing, whether the core sees it before the reset or after it. The
-core holds its side at zero while it sees the reset. The ring's status
-acknowledge toggle also clears with the reset. If the core sees that change
-first, it at most starts a new snapshot, which the node ignores while in
-reset.
+Each side restarts cleanly when either domain is reset. The core's
+synchronizer of the write toggle and its copy of the last toggle keep running
+through both resets: while the core sees either reset it applies no write and
+its copy follows the synchronized toggle, so a toggle change made before or
+during a reset is never applied after it, whatever the order in which the
+core takes the toggle and the reset.
+
+``ring_rst_n`` falls, and a neighbour's ``ring_in_valid`` can fall with that
+neighbour's reset, at any time against ``ring_clk``, so at one edge each
+register that reads either of them may take the new value or the old one.
+Of the write registers only the toggle reads them. The held index and data
+load every flit that addresses IRQ_ACK or ERROR_CLEAR of this node, valid or
+not, so whenever the toggle flips they hold the flit of that edge; between
+flips they change only at ``ring_clk`` edges, after the core has taken the
+last write. The reset clears index, data and toggle together from a register
+that samples it, one edge after the first edge that can see it; at that first
+edge the clear is off whatever the timing of the fall. A toggle change that
+the reset makes therefore carries index 0, which the core ignores, and a
+write sampled at the edge where the reset or a neighbour's valid falls is
+either applied in full or not at all. The ring's status acknowledge toggle
+also clears with the reset. If the core sees that change first, it at most
+starts a new snapshot, which the node ignores while in reset.
 
 3. Matrix cache
 ===============
@@ -963,13 +971,16 @@ specification's goals are ``matmul_cycles * lanes / 4`` at most 9,100 and
 ``(copy_long_cycles - copy_short_cycles) / 48`` at most 2.0 cycles.
 
 Sign-off runs mutants on the RTL with this testbench. Its mutants check on the
-RTL of commit 0c1b3ea (sign-off 1.6d,
-``signoff run signoff/hillstar_mxu.toml --only lock,design,bench,coverage,mutants -j 3``,
-default build of 2 lanes) caught 29 of the 30 drawn mutants and 18 of the 20
-drawn in control logic. Three mutants survive. Two were shown to change no
+RTL with the ring node's write crossing of section 2.3 (sign-off 1.6d,
+``signoff run signoff/hillstar_mxu.toml --only lock,design,bench,coverage,mutants -j 6``,
+default build of 2 lanes) caught 28 of the 30 drawn mutants and 18 of the 20
+drawn in control logic. Four mutants survive. Two were shown to change no
 output of the block, so no testbench case can catch them. Each was reproduced
 as an edit of an RTL copy and checked in three ways. The third acts only in
-``test_mode``, which the testbench holds low.
+``test_mode``, which the testbench holds low. The fourth shows only when
+``ring_rst_n`` falls inside the setup window of a ``ring_clk`` edge, which a
+zero-delay simulation of the block does not produce and the ring unit bench
+does.
 
 The miter proof (``make equivalence``) builds a miter of the RTL and the
 mutant, models every clock gate and latch, starts every register at zero,
@@ -1024,6 +1035,16 @@ The results are given in the table below.
        (``make unit-ring``) drives ``test_mode`` high and checks that both
        edges of ``ring_rst_n`` reach ``ring_active_n`` at once, and fails on
        this mutant planted in an RTL copy.
+   * - ``mxu_ring_node`` ``write_clear_n`` inverted
+     - Not equivalent. The write registers would then clear only at the
+       first edge of a ring reset, from the reset itself, so a fall inside
+       that edge's setup window could split the toggle from the index and
+       data, and the toggle would not clear at the later edges. In a
+       zero-delay simulation every register takes a fall at the same edge,
+       so the testbench, whose ring resets fall between edges, sees no
+       difference. The ring unit bench (``make unit-ring``) splits that edge
+       and fails on this mutant planted in an RTL copy (its replay test
+       finds the last write applied again).
    * - ``mxu_read_adapter`` ``owner_q3[0]`` stuck at 1 in ``low_enable``
      - Equivalent at the block outputs. The miter proof
        (``make unit-equivalence``, 54 s) shows that ``valid`` is the same in

@@ -56,26 +56,19 @@ module mxu_core_regs (
   logic ack_write;
   logic clear_write;
 
-  // Held at zero while the ring is in reset. The node clears its toggle one
-  // ring_clk edge after the index and data, so a toggle change that the reset
-  // makes carries index 0 and changes nothing, whether it arrives before this
-  // hold or after it. A core reset leaves it running so that write_seen
-  // tracks it.
+  // Runs through both resets. While the core sees the ring reset, and during
+  // a core reset, write_seen keeps following the synchronized toggle and no
+  // write is applied, so a toggle change made before or during either reset
+  // is never applied afterwards: at the release both copies agree.
   mxu_sync_bit u_write_sync (
     .clk   (clk),
-    .rst_n (ring_active_n),
+    .rst_n (1'b1),
     .d     (write_toggle),
     .q     (write_sync)
   );
 
-  // Follows the synchronized toggle through a core reset too, so a write made
-  // before the reset is not applied again afterwards.
   always_ff @(posedge clk) begin
-    if (!ring_active_n) begin
-      write_seen <= 1'b0;
-    end else begin
-      write_seen <= write_sync;
-    end
+    write_seen <= write_sync;
   end
 
   assign write_strobe = (write_sync ^ write_seen) & rst_n & ring_active_n;

@@ -38,10 +38,13 @@ set_case_analysis 0 [get_ports test_mode]
 # handshake through the gated outputs. A fall at any time therefore ends in
 # the cleared state, and only the clocked release is timed: the clear arc of
 # each second synchronizer stage is disabled. Registers that take a fall at
-# different edges never pass a stale register write to the core, because the
-# ring node clears its write toggle one edge after the index and data. The ring reset reaches the
-# core registers, which keep running through it, only through a two-stage
-# synchronizer on clk (u_regs/u_ring_reset_sync), timed as a crossing.
+# different edges never pass a register write that no flit carried to the
+# core: of the ring node's write registers only the toggle reads the reset
+# and ring_in_valid, index and data load every flit to a core register, and
+# the reset clears all three together from a register that samples it
+# (specification, section 2.3). The ring reset reaches the core registers,
+# which keep running through it, only through a two-stage synchronizer on
+# clk (u_regs/u_ring_reset_sync), timed as a crossing.
 set_disable_timing -from RESETN -to QN [get_cells {u_core_reset/stage2_reg u_ring_reset/stage2_reg}]
 
 # -----------------------------------------------------------------------------

@@ -14,8 +14,60 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 WORK = ROOT / "build" / "ring" / "plant"
 
-# write crossing of the ring node, as mended and in its old form
+# write crossing of the ring node as it stands, in the form whose index and
+# data took the reset and ring_in_valid at the same edge as the toggle, and in
+# the form whose toggle cleared with them (that one given an unused
+# write_clear_n, which the split edge test reads)
 WRITE_CROSSING = """\
+  // register write crossing to the core
+  logic core_flit;
+  logic core_write;
+  logic write_clear_n;
+  logic write_clear;
+
+  // a write to a core register, whether or not ring_in_valid is high
+  assign core_flit  = (in_node == RING_NODE) && (in_command == RING_WRITE) &&
+                      (in_index == REG_IRQ_ACK || in_index == REG_ERROR_CLEAR);
+  assign core_write = ring_in_valid && core_flit;
+
+  // ring_rst_n falls and a neighbour's ring_in_valid can fall at any time
+  // against ring_clk, so at one edge each register that reads either of them
+  // may take it or miss it. Only the toggle reads them. Index and data load
+  // every flit that addresses a core register, valid or not, so whenever the
+  // toggle flips they hold that flit, and between flips they change only at
+  // ring_clk edges, which come after the core has taken the last write. The
+  // reset reaches index, data and toggle together through write_clear_n,
+  // which samples it: at the edge where the reset first falls write_clear_n
+  // is still high, so write_clear is low there whatever the reset's timing,
+  // and from the next edge on it is a registered value. A toggle change made
+  // by the reset therefore carries index 0, which the core ignores.
+  always_ff @(posedge ring_clk) begin
+    write_clear_n <= ring_rst_n;
+  end
+
+  assign write_clear = !ring_rst_n && !write_clear_n;
+
+  always_ff @(posedge ring_clk) begin
+    if (write_clear) begin
+      write_index <= 8'd0;
+      write_data  <= 32'd0;
+    end else if (core_flit) begin
+      write_index <= in_index;
+      write_data  <= in_data;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (write_clear) begin
+      write_toggle <= 1'b0;
+    end else if (ring_rst_n && core_write) begin
+      write_toggle <= ~write_toggle;
+    end
+  end
+
+"""
+
+WRITE_CROSSING_SPLIT = """\
   // register write crossing to the core
   logic core_write;
   logic write_clear_n;
@@ -52,6 +104,12 @@ WRITE_CROSSING = """\
 
 WRITE_CROSSING_OLD = """\
   // register write crossing to the core
+  logic write_clear_n;
+
+  always_ff @(posedge ring_clk) begin
+    write_clear_n <= ring_rst_n;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       write_toggle <= 1'b0;
@@ -68,11 +126,17 @@ WRITE_CROSSING_OLD = """\
 # name, file, original text, planted text
 BUGS = [
     ("seen_reset_by_core", "mxu_core_regs.sv",
-     "if (!ring_active_n) begin\n      write_seen",
-     "if (!ring_active_n || !rst_n) begin\n      write_seen"),
+     "    write_seen <= write_sync;",
+     "    write_seen <= rst_n ? write_sync : 1'b0;"),
     ("write_sync_reset_by_core", "mxu_core_regs.sv",
-     ".rst_n (ring_active_n),\n    .d     (write_toggle)",
-     ".rst_n (ring_active_n & rst_n),\n    .d     (write_toggle)"),
+     ".rst_n (1'b1),\n    .d     (write_toggle)",
+     ".rst_n (rst_n),\n    .d     (write_toggle)"),
+    ("write_sync_reset_by_ring", "mxu_core_regs.sv",
+     ".rst_n (1'b1),\n    .d     (write_toggle)",
+     ".rst_n (ring_active_n),\n    .d     (write_toggle)"),
+    ("seen_reset_by_ring", "mxu_core_regs.sv",
+     "    write_seen <= write_sync;",
+     "    write_seen <= ring_active_n ? write_sync : 1'b0;"),
     ("strobe_on_rise_only", "mxu_core_regs.sv",
      "(write_sync ^ write_seen)",
      "(write_sync & ~write_seen)"),
@@ -121,6 +185,18 @@ BUGS = [
     ("toggle_clears_with_index", "mxu_ring_node.sv",
      WRITE_CROSSING,
      WRITE_CROSSING_OLD),
+    ("index_takes_reset_and_valid", "mxu_ring_node.sv",
+     WRITE_CROSSING,
+     WRITE_CROSSING_SPLIT),
+    ("clear_from_pin", "mxu_ring_node.sv",
+     "assign write_clear = !ring_rst_n && !write_clear_n;",
+     "assign write_clear = !ring_rst_n;"),
+    ("clear_n_inverted", "mxu_ring_node.sv",
+     "assign write_clear = !ring_rst_n && !write_clear_n;",
+     "assign write_clear = !ring_rst_n && write_clear_n;"),
+    ("index_loads_valid_only", "mxu_ring_node.sv",
+     "    end else if (core_flit) begin\n      write_index",
+     "    end else if (core_write) begin\n      write_index"),
 ]
 
 

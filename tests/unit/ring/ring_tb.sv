@@ -18,7 +18,7 @@ module ring_tb;
   localparam realtime CORE_HALF_PERIOD = 0.625;
   localparam realtime RING_HALF_PERIOD = 10.0034;
   localparam realtime STATUS_AGE       = 200.0;
-  localparam realtime WATCHDOG         = 400_000.0;
+  localparam realtime WATCHDOG         = 800_000.0;
 
   localparam logic [5:0]  THIS_NODE           = 6'd1;
   localparam logic [31:0] EXPECTED_ID         = 32'h4D58_5531;
@@ -27,6 +27,10 @@ module ring_tb;
   logic clk      = 1'b0;
   logic ring_clk = 1'b0;
   realtime ring_start;
+  // ring_clk may stop low while ring_rst_n is low (interface specification,
+  // section 7); ring_tick marks each half period, running or not
+  bit   ring_clk_stopped;
+  event ring_tick;
 
   always #(CORE_HALF_PERIOD) clk = ~clk;
 
@@ -37,7 +41,11 @@ module ring_tb;
     end
     ring_start = 0.0001 * (2 * $urandom_range(0, 6249) + 1);
     #(ring_start);
-    forever #(RING_HALF_PERIOD) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_HALF_PERIOD);
+      ring_clk = ring_clk_stopped ? 1'b0 : ~ring_clk;
+      -> ring_tick;
+    end
   end
 
   // ==========================================================================
@@ -447,6 +455,11 @@ module ring_tb;
   logic        previous_ring_active;
   bit          replay_window;
   int          replay_strobes;
+  bit          split_window;
+  logic [7:0]  split_index;
+  logic [31:0] split_data;
+  int          split_flit_strobes;
+  int          split_cleared_strobes;
 
   always @(posedge clk) begin
     write_entry_t  applied;
@@ -503,7 +516,20 @@ module ring_tb;
       end
       void'(write_queue.pop_front());
     end
-    if (replay_window && u_regs.write_strobe && !expect_strobe) begin
+    if (split_window && u_regs.write_strobe && !expect_strobe) begin
+      // strobe made at the split edge: the flit of that edge or a cleared
+      // index, never any other value
+      if (write_index == 8'd0) begin
+        split_cleared_strobes++;
+      end else if (write_index === split_index && write_data === split_data) begin
+        split_flit_strobes++;
+      end else begin
+        fail($sformatf("core applied %02h %08h at a split edge, which no write carried", write_index, write_data));
+      end
+      applied.index = write_index;
+      applied.data  = write_data;
+      expect_strobe = 1'b1;
+    end else if (replay_window && u_regs.write_strobe && !expect_strobe) begin
       // strobe made by the ring reset, followed by the model
       if (write_index == REG_IRQ_ACK || write_index == REG_ERROR_CLEAR) begin
         fail($sformatf("ring reset applied write %02h %08h again", write_index, write_data));
@@ -1276,6 +1302,209 @@ module ring_tb;
     end
   endtask
 
+
+  // ring reset and neighbour's valid at a split edge
+  // A second node, u_split_high, sees the same flits and reset as the node
+  // under test, except at one ring_clk edge: there the node under test sees
+  // an asynchronous input low and u_split_high sees it high. Just after that
+  // edge each bit of the write crossing registers of the node under test
+  // takes the value of one of the two nodes, as when the input falls inside
+  // the edge's setup window and each register resolves on its own. The input
+  // is the node's own reset (the pin falls just before the edge) or a
+  // neighbour's ring_in_valid that falls with the neighbour's reset (this
+  // node's reset then follows before the next edge). The flit at the edge is
+  // an IRQ_ACK; the last write applied before it is an ERROR_CLEAR of the
+  // illegal flag, which an instruction then sets again. The core's ring reset
+  // input is held high for 0 to 4 clk edges after the pin. In half the
+  // trials ring_clk stops after the next edge and starts again as the reset
+  // rises. The acknowledge count must end at its old value or the flit's,
+  // the illegal flag must stay set, and any strobe in the window must carry
+  // the flit or index 0.
+  logic split_reset_high = 1'b0;
+  logic split_valid_high = 1'b0;
+
+  mxu_ring_node #(
+    .RING_NODE (THIS_NODE)
+  ) u_split_high (
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_reset_sync | split_reset_high),
+    .ring_in_valid     (ring_in_valid | split_valid_high),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (),
+    .ring_out_data     (),
+    .write_toggle      (),
+    .write_index       (),
+    .write_data        (),
+    .status_toggle     (status_toggle),
+    .status_word       (status_word),
+    .status_ack_toggle ()
+  );
+
+  task automatic split_edge_trial(input bit neighbour, input int mode, input int lag, input bit stop_clock);
+    logic [31:0] value;
+    logic [7:0]  count;
+    logic [7:0]  old_count;
+    bit          toggle_high;
+    bit          clear_high;
+    logic [7:0]  index_high;
+    logic [31:0] data_high;
+    logic        mixed_toggle;
+    logic        mixed_clear_n;
+    logic [7:0]  mixed_index;
+    logic [31:0] mixed_data;
+
+    core_idle();
+    wait_ring_flush();
+    read_status(value);
+    count = value[7:0];
+    if (count == 8'd0) begin
+      core_pulse(3'd1, 3'd0, 1'b0);
+      count = 8'd1;
+    end
+    old_count = count - 8'd5;
+
+    // which of the two values each register takes
+    case (mode)
+      0:       begin toggle_high = 1'b1; clear_high = 1'b0; index_high = 8'h00; data_high = 32'd0; end
+      1:       begin toggle_high = 1'b1; clear_high = 1'($urandom); index_high = 8'hFF;
+                     data_high = $urandom & ~(32'd1 << $clog2(32'(count & -count))); end
+      2:       begin toggle_high = 1'b0; clear_high = 1'b1; index_high = 8'hFF; data_high = '1; end
+      default: begin toggle_high = 1'($urandom); clear_high = 1'($urandom); index_high = 8'($urandom);
+                     data_high = $urandom; end
+    endcase
+
+    // IRQ_ACK below the completions, then ERROR_CLEAR as the last write, with
+    // the toggle left so that it is 1 after the split edge
+    ring_write(REG_IRQ_ACK, {24'd0, old_count});
+    wait_ring_flush();
+    if (write_toggle != toggle_high) begin
+      ring_write(REG_IRQ_ACK, {24'd0, old_count});
+      wait_ring_flush();
+    end
+    ring_write(REG_ERROR_CLEAR, 32'h0010_0000);
+    wait_ring_flush();
+    core_pulse(3'd0, 3'b001, 1'b0);
+    core_cycles(4);
+    if (u_regs.errors[0] !== 1'b1 || u_regs.acknowledged !== old_count) begin
+      fail("split edge trial did not start from its state");
+    end
+
+    // the flit of the split edge, and the same state in both nodes
+    @(negedge ring_clk);
+    force u_split_high.write_toggle  = u_ring.write_toggle;
+    force u_split_high.write_clear_n = u_ring.write_clear_n;
+    force u_split_high.write_index   = u_ring.write_index;
+    force u_split_high.write_data    = u_ring.write_data;
+    #0.00001;
+    release u_split_high.write_toggle;
+    release u_split_high.write_clear_n;
+    release u_split_high.write_index;
+    release u_split_high.write_data;
+    split_index  = REG_IRQ_ACK;
+    split_data   = {24'd0, count};
+    split_window = 1'b1;
+    force ring_in_data  = {RING_WRITE, THIS_NODE, REG_IRQ_ACK, 24'd0, count};
+    force ring_in_valid = !neighbour;
+    split_valid_high    = neighbour;
+    split_reset_high    = !neighbour;
+    if (lag > 0) begin
+      force u_regs.ring_rst_n = 1'b1;
+    end
+    fork
+      if (lag > 0) begin
+        @(negedge ring_rst_n);
+        repeat (lag) @(posedge clk);
+        @(negedge clk);
+        release u_regs.ring_rst_n;
+      end
+      begin
+        if (!neighbour) begin
+          #(RING_HALF_PERIOD - 0.001 * $urandom_range(1, 600));
+          ring_rst_n = 1'b0;
+        end
+        @(posedge ring_clk);
+        #0.00001;
+        mixed_toggle  = toggle_high ? u_split_high.write_toggle  : u_ring.write_toggle;
+        mixed_clear_n = clear_high  ? u_split_high.write_clear_n : u_ring.write_clear_n;
+        mixed_index   = (u_split_high.write_index & index_high) | (u_ring.write_index & ~index_high);
+        mixed_data    = (u_split_high.write_data & data_high) | (u_ring.write_data & ~data_high);
+        force u_ring.write_toggle  = mixed_toggle;
+        force u_ring.write_clear_n = mixed_clear_n;
+        force u_ring.write_index   = mixed_index;
+        force u_ring.write_data    = mixed_data;
+        split_valid_high = 1'b0;
+        split_reset_high = 1'b0;
+        if (mixed_toggle !== 1'b1) begin
+          fail("split edge trial: toggle not 1 after the edge");
+        end
+        #0.00001;
+        release u_ring.write_toggle;
+        release u_ring.write_clear_n;
+        release u_ring.write_index;
+        release u_ring.write_data;
+
+        // next edge: a flit addressed to a core register, not valid, as a
+        // neighbour in reset may leave on the data lines
+        @(negedge ring_clk);
+        force ring_in_data  = {RING_WRITE, THIS_NODE, REG_ERROR_CLEAR, 32'h0070_0000};
+        force ring_in_valid = 1'b0;
+        if (neighbour) begin
+          #(0.001 * $urandom_range(1, 9000));
+          ring_rst_n = 1'b0;
+        end
+        @(posedge ring_clk);
+        @(negedge ring_clk);
+        release ring_in_data;
+        release ring_in_valid;
+      end
+    join
+
+    if (stop_clock) begin
+      ring_clk_stopped = 1'b1;
+      #(50.0 + 0.001 * $urandom_range(0, 20000));
+      @(ring_tick);
+      ring_rst_n       = 1'b1;
+      ring_clk_stopped = 1'b0;
+    end else begin
+      ring_cycles(2);
+      #(0.001 * $urandom_range(1, 19999));
+      ring_rst_n = 1'b1;
+    end
+    @(posedge ring_reset_sync);
+    core_cycles(8);
+    split_window = 1'b0;
+
+    if (u_regs.acknowledged !== old_count && u_regs.acknowledged !== count) begin
+      fail($sformatf("acknowledge count %02h after a split edge, not %02h or %02h (%s, mode %0d, lag %0d, clock %s)",
+                     u_regs.acknowledged, old_count, count, neighbour ? "neighbour's valid" : "ring reset",
+                     mode, lag, stop_clock ? "stopped" : "running"));
+    end
+    if (u_regs.errors[0] !== 1'b1) begin
+      fail($sformatf("illegal flag cleared by a split edge (%s, mode %0d, lag %0d, clock %s)",
+                     neighbour ? "neighbour's valid" : "ring reset", mode, lag, stop_clock ? "stopped" : "running"));
+    end
+    ring_write(REG_ERROR_CLEAR, 32'h0010_0000);
+    read_status(value);
+    ring_write(REG_IRQ_ACK, {24'd0, value[7:0]});
+    wait_ring_flush();
+  endtask
+
+  task automatic split_edge_test();
+    $display("split edges");
+    for (int neighbour = 0; neighbour <= 1; neighbour++) begin
+      for (int mode = 0; mode <= 3; mode++) begin
+        for (int lag = 0; lag <= 4; lag++) begin
+          split_edge_trial(1'(neighbour), mode, lag, 1'b0);
+          split_edge_trial(1'(neighbour), mode, lag, 1'b1);
+        end
+      end
+    end
+    $display("strobes at split edges: flit %0d, cleared index %0d", split_flit_strobes, split_cleared_strobes);
+    if (split_flit_strobes == 0) begin
+      fail("the core took no split edge's flit");
+    end
+  endtask
+
   // In test_mode the core registers take the ring reset pin directly, so
   // that scan controls it
   task automatic test_mode_test();
@@ -1337,6 +1566,7 @@ module ring_tb;
     snapshot_test();
     ring_reset_write_test();
     ring_reset_replay_test();
+    split_edge_test();
     test_mode_test();
     random_test(800);
 

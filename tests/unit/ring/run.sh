@@ -14,7 +14,7 @@ seeds=${*:-1 2 3 4}
 build=$root/build/ring/unit_$(basename "$rtl")
 mkdir -p "$build"
 
-verilator --binary --timing --timescale 1ns/100fs -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/10fs -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ring_tb -Mdir "$build" -o ring_tb \
   "$rtl/mxu_pkg.sv" "$rtl/mxu_sync_bit.sv" "$rtl/mxu_reset_sync.sv" \
   "$rtl/mxu_ring_node.sv" "$rtl/mxu_core_regs.sv" \
