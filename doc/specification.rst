@@ -783,6 +783,17 @@ balance and the bank branches took the skew after the tree from 70.5 ps
 to 42.1 ps at SS and from 50.5 ps to 30.1 ps at FF, and at global routing
 from 78.3 ps to 51.5 ps at SS and from 48.9 ps to 37.5 ps at FF.
 
+The routes then move branches against each other by more than the
+estimate allows: in run 25 the registers of one quadrant came 25 ps later
+against the rest at global routing than on the placement's estimates, and
+skew rose from 36.9 ps after the tree to 67.5 ps at SS. A stage between
+the tree and global routing (``flow/scripts/route_balance.tcl``) therefore
+routes the design globally and runs the same balance again on the global
+routes. It then sizes the tree buffers from the top down, each towards the
+mean arrival: for a branch of 16 registers or more, the size from BUFx10 to
+BUFx24 is kept that brings the mean of its registers closest to the overall
+mean. Global routing and its repair then start again from that database.
+
 10.3 Power
 ----------
 

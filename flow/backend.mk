@@ -97,10 +97,16 @@ route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/final.gds
 eco: $(FLOW_BUILD)/5_5_hold.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/scripts/cts.tcl $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_balance.tcl \
+    $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,4_cts,cts.tcl)
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/5_0_balance.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/scripts/route_balance.tcl \
+    $(FLOW_DIR)/scripts/route_setup.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(BACKEND_SCRIPTS)
+	$(call run_stage,$<,5_0_balance,route_balance.tcl)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_balance.odb $(FLOW_DIR)/scripts/global_route.tcl \
+    $(FLOW_DIR)/scripts/route_setup.tcl $(BACKEND_SCRIPTS)
 	$(call run_stage,$<,5_1_grt,global_route.tcl)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/scripts/detail_route.tcl $(BACKEND_SCRIPTS)

@@ -11,8 +11,10 @@ section 10.2) to the mends of run 23: one
 ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` in a clean clone with
 an empty build folder. It ran beside run 23's repair rounds and was
 stopped at the start of detailed routing, which could not finish before
-the working session ended. ``make signoff`` in the same clone goes on from
-``build/flow/5_1_grt.odb``.
+the working session ended. It is not continued: commit 610a4ed changes the
+ring node's write crossing and the core's copy of the write toggle
+(Hillstar-MXU Specification, section 2.3), so the release layout must be
+built from that commit, and run 25 does so with the same flow.
 
 2. Stage Times
 ==============
@@ -91,6 +93,6 @@ budget of 400 ps::
 =============
 
 - Detailed routing, the repair rounds, finishing, the views, the checks
-  and the sign-off have not run. Detailed routing added about 7 ps of
-  skew in run 22.
+  and the sign-off have not run, and will not: the run is superseded by
+  run 25. Detailed routing added about 7 ps of skew in run 22.
 - Insertion at SS, 403.6 ps at global routing against 400 ps.
