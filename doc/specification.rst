@@ -792,7 +792,10 @@ routes the design globally and runs the same balance again on the global
 routes. It then sizes the tree buffers from the top down, each towards the
 mean arrival: for a branch of 16 registers or more, the size from BUFx10 to
 BUFx24 is kept that brings the mean of its registers closest to the overall
-mean. Global routing and its repair then start again from that database.
+mean. The repair of the global routing stage goes on from that database
+and its global routes and reroutes only the nets that it changes. Routed
+again from the start, the tree's upper nets took other paths, and on run
+25's tree the skew before repair rose from 37.6 ps to 54.9 ps at SS.
 
 10.3 Power
 ----------

@@ -10,22 +10,25 @@ tree_built
 source $flow_dir/scripts/route_setup.tcl
 
 # The router writes a congestion report only where tiles overflow
-foreach step {{} _design _timing _final} {
+foreach step {_design _timing _final} {
   file delete -force $reports/5_1_grt_congestion$step.rpt
 }
 
+# The balance stage's global routes come with its database. Routed again
+# from the start, the tree's nets took other paths, and skew rose from
+# 37.6 ps to 54.9 ps at SS (run 25's tree), so the repair goes on from
+# those routes and reroutes only the nets that it changes.
 pin_access
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose \
-  -allow_congestion -congestion_iterations $::env(GRT_OVERFLOW_PASSES)
-
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
+set clock_report_file $reports/5_1_grt_before_repair_clocks.rpt
+source $flow_dir/scripts/clock_report.tcl
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_electrical
 global_route -start_incremental
+repair_electrical
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 

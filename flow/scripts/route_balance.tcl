@@ -9,9 +9,12 @@ tree_built
 # Global route
 # -----------------------------------------------------------------------------
 source $flow_dir/scripts/route_setup.tcl
-file delete -force $reports/5_0_balance_congestion.rpt
+foreach step {{} _balance} {
+  file delete -force $reports/5_0_balance_congestion$step.rpt
+}
 pin_access
-global_route -allow_congestion -congestion_iterations $::env(GRT_OVERFLOW_PASSES)
+global_route -congestion_report_file $reports/5_0_balance_congestion.rpt -verbose \
+  -allow_congestion -congestion_iterations $::env(GRT_OVERFLOW_PASSES)
 estimate_parasitics -global_routing
 set clock_report_file $reports/5_0_balance_before_clocks.rpt
 source $flow_dir/scripts/clock_report.tcl
@@ -26,12 +29,12 @@ source $flow_dir/scripts/clock_report.tcl
 # tree stage runs again on the global routes, and the tree buffers are then
 # sized towards the mean arrival. The resized buffers leave the parasitics
 # in a state that the repair refuses (EST-0104), so the stage ends here and
-# the next one routes again from this database.
+# the next one goes on from this database and its global routes.
 proc reroute_tree {} {
   global reports
   global_connect
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_0_balance_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_0_balance_congestion_balance.rpt
   estimate_parasitics -global_routing
 }
 balance_tree route_balance {global_route -start_incremental} reroute_tree
