@@ -141,3 +141,53 @@ another 2 to 5 ps. The routes thus moved one quadrant about 25 ps against
 the rest, on top of the 36.9 ps left after the tree. The latest register
 (435.0 ps at SS) is behind a capture gate of read adapter 0 in that
 quadrant, and the earliest (367.5 ps) behind a lane slot gate in another.
+
+4. Balance on the Global Routes
+===============================
+
+The run was stopped in pass 3 of detailed routing (17,048 violations
+after pass 2, ``build/backend/logs/5_route.log``), since its skew
+at global routing would have left the release over release 1.2's figures
+at FF, and the flow was changed instead. Four trials of the new steps ran
+on this run's clock tree database (``build/flow/4_cts.odb``), in a separate
+build folder.
+
+- Balance and sizing in the global routing stage (commit db977fe's form,
+  3 and 12 threads). The balance of the tree stage, run again on the
+  global routes, removed 7 delay buffers and added 197 buffers in four
+  rounds and took the registers from 367.5 to 435.0 ps to 379.8 to
+  434.3 ps at SS. Sizing then resized 338 tree buffers and gave 37.6 ps at
+  SS and 35.1 ps at FF. The repair that followed stopped at once with
+  ``[ERROR EST-0104] inconsistent parasitics state``, both with
+  ``replace_cell`` and with ``swapMaster``. A test on the tree database
+  showed that a resized buffer leaves its nets without parasitics until
+  the next full estimate, and the repair then fails the same way when no
+  estimate follows. The two steps were moved to a stage of their own that
+  writes its database (``flow/scripts/route_balance.tcl``).
+- The new stage, then global routing routed again from the start: 37.6 ps
+  after the balance, but 54.9 ps at SS and 41.7 ps at FF at the end of
+  global routing. The fresh route took the upper tree nets on other paths:
+  the quadrant behind ``clkbuf_2_2_0_clk`` moved from a mean of 398.5 ps to
+  414.0 ps.
+- The new stage, then the repair of global routing on the stage's own
+  global routes (commit 512454d's form, 6 threads): 37.6 ps at SS and
+  35.1 ps at FF before and after the repair, no overflow, an empty
+  electrical report, 545 buffers for 366 slew violations, 29 for setup,
+  825 for hold and 7 for slew on the final routes::
+
+    scene         setup_wns    setup_tns   hold_wns     hold_tns
+    slow               35.0          0.0       15.7          0.0
+    fast              337.8          0.0        4.9          0.0
+
+The latest register at SS is at 421.0 ps in that trial, over the
+specification's insertion budget of 400 ps.
+
+5. Open Items
+=============
+
+- The run has no routed database. Run 27, the release run of commit
+  512454d, carries the mend of section 1 and the balance of section 4.
+- The sizing step chooses each size by the arrival that STA reports right
+  after the swap, before the nets are estimated again, so its choices rest
+  on figures without the swapped buffer's wires. The clock reports after
+  the stage were taken on full estimates.

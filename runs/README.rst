@@ -230,6 +230,31 @@ produce the figure.
      - 0
      - -
      - 10,759
+   * - 25
+     - detailed routing, pass 3 (release run of 610a4ed), stopped for the
+       clock tree balance on global routes
+     - 39.7
+     - 0.0
+     - -10.3
+     - 0
+     - 17,048
+     - 10,760
+   * - 26
+     - clock tree (release run of db977fe), stopped for commit 512454d
+     - 7.7
+     - 0.0
+     - 5.0
+     - -
+     - -
+     - 10,621
+   * - 27
+     - RUN27_STAGE
+     - RUN27_WNS
+     - RUN27_TNS
+     - RUN27_HOLD
+     - RUN27_OVERFLOW
+     - -
+     - RUN27_AREA
 
 2. Run Records
 ==============
@@ -352,3 +377,14 @@ followed and the figures before and after.
      - The release run of ffd42c9 repeats the trial of the balanced tree
        on run 23's placement exactly: skew 51.5 ps at SS and 37.5 ps at FF
        at global routing; stopped before detailed routing
+   * - 25
+     - ``25_release_run_610a4ed.rst``
+     - The release run of 610a4ed with the ring write crossing mend and its
+       split edge test; global routing moved one quadrant of the tree 25 ps
+       against the rest (67.5 ps of skew at SS), and four trials on its
+       tree led to the balance on the global routes (37.6 ps at SS and
+       35.1 ps at FF after that stage's repair); stopped in detailed routing
+   * - 27
+     - ``27_release_run_512454d.rst``
+     - The release run of 512454d with every mend since release 1.3 and the
+       clock tree balanced again on the global routes

@@ -25,21 +25,28 @@ sign-off gave SIGNOFF OPEN with 26 checks passed and two open, both
 listed in `signoff/pending`: the RTL proof, as a fault of the sign-off
 command, and slew on 57 pins (`runs/signoff.csv`).
 
-The main branch no longer builds release 1.3's layout. Commit 40a4172
-mends a ring write that a ring reset could apply a second time
-(Hillstar-MXU Specification, section 2.3). Commit 55da459 plans the nets
-that the repair rounds rebuild on every track, so they keep routes of
-their span, and repairs slew once more on the final global routes
-(section 10.1). Commit ffd42c9 balances the clock tree on the timing of the
-placement and gives each bank a branch of its own (section 10.2). Run 23,
-one `make signoff` of commit 2ddd5bd in a clean clone, carries the first
-two mends. It had no slew or capacitance violation at global routing, on
-the routed database or after its first repair round, and ended in its
-third round (`runs/23_release_run_2ddd5bd.rst`). Run 24, the same for
-commit ffd42c9, reached global routing with 51.5 ps of clock skew at SS
-and 37.5 ps at FF, against 78.3 ps and 48.9 ps for run 23 at that stage,
-and goes on from there (`runs/24_release_run_ffd42c9.rst`). No layout of the
-current tree is signed off, and the table below describes release 1.3.
+The main branch no longer builds release 1.3's layout. Commits 40a4172
+and 610a4ed mend the ring node's write crossing, so that a ring reset or
+a neighbour's `ring_in_valid` falling at the edge of a write applies that
+write in full or not at all, and a write made before or during a ring
+reset is never applied after it (Hillstar-MXU Specification, section 2.3).
+Commit 55da459 plans the nets that the repair rounds rebuild on every
+track, so they keep routes of their span, and repairs slew once more on
+the final global routes (section 10.1). Commit ffd42c9 balances the clock
+tree on the timing of the placement and gives each bank a branch of its
+own. Commits db977fe and 512454d balance it again on the global routes,
+size its buffers and keep those routes for the repair (section 10.2).
+Run 23 showed the slew mend, with no slew or capacitance violation at
+global routing, on the routed database or after its first repair round
+(`runs/23_release_run_2ddd5bd.rst`). In run 25, the release run of
+610a4ed, the global routes moved one quadrant of the tree 25 ps against
+the rest, and skew rose from 36.9 ps at SS after the tree to 67.5 ps. On
+its tree the balance on the global routes ends global routing at 37.6 ps
+at SS and 35.1 ps at FF (`runs/25_release_run_610a4ed.rst`). Run 27, one
+`make signoff` of commit 512454d in a clean clone, is the release run of
+the current tree. It takes longer than one working session and goes on in
+the next (`runs/27_release_run_512454d.rst`). No layout of the current
+tree is signed off, and the table below describes release 1.3.
 
 Setup and hold are met at every corner in both modes (+71.2 ps of setup at
 SS, +4.8 ps of hold at FF), and capacitance, routing, clock slew, DRC, LVS,
