@@ -18,54 +18,9 @@ WORK = ROOT / "build" / "ring" / "plant"
 # data took the reset and ring_in_valid at the same edge as the toggle, and in
 # the form whose toggle cleared with them (that one given an unused
 # write_clear_n, which the split edge test reads)
-WRITE_CROSSING = """\
-  // register write crossing to the core
-  logic core_flit;
-  logic core_write;
-  logic write_clear_n;
-  logic write_clear;
-
-  // a write to a core register, whether or not ring_in_valid is high
-  assign core_flit  = (in_node == RING_NODE) && (in_command == RING_WRITE) &&
-                      (in_index == REG_IRQ_ACK || in_index == REG_ERROR_CLEAR);
-  assign core_write = ring_in_valid && core_flit;
-
-  // ring_rst_n falls and a neighbour's ring_in_valid can fall at any time
-  // against ring_clk, so at one edge each register that reads either of them
-  // may take it or miss it. Only the toggle reads them. Index and data load
-  // every flit that addresses a core register, valid or not, so whenever the
-  // toggle flips they hold that flit, and between flips they change only at
-  // ring_clk edges, which come after the core has taken the last write. The
-  // reset reaches index, data and toggle together through write_clear_n,
-  // which samples it: at the edge where the reset first falls write_clear_n
-  // is still high, so write_clear is low there whatever the reset's timing,
-  // and from the next edge on it is a registered value. A toggle change made
-  // by the reset therefore carries index 0, which the core ignores.
-  always_ff @(posedge ring_clk) begin
-    write_clear_n <= ring_rst_n;
-  end
-
-  assign write_clear = !ring_rst_n && !write_clear_n;
-
-  always_ff @(posedge ring_clk) begin
-    if (write_clear) begin
-      write_index <= 8'd0;
-      write_data  <= 32'd0;
-    end else if (core_flit) begin
-      write_index <= in_index;
-      write_data  <= in_data;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (write_clear) begin
-      write_toggle <= 1'b0;
-    end else if (ring_rst_n && core_write) begin
-      write_toggle <= ~write_toggle;
-    end
-  end
-
-"""
+NODE_TEXT = (ROOT / "rtl" / "mxu_ring_node.sv").read_text()
+WRITE_CROSSING = NODE_TEXT[NODE_TEXT.index("  // register write crossing to the core"):
+                           NODE_TEXT.index("  // status snapshot from the core")]
 
 WRITE_CROSSING_SPLIT = """\
   // register write crossing to the core
