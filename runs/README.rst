@@ -248,13 +248,14 @@ produce the figure.
      - -
      - 10,621
    * - 27
-     - RUN27_STAGE
-     - RUN27_WNS
-     - RUN27_TNS
-     - RUN27_HOLD
-     - RUN27_OVERFLOW
+     - global routing (release run of 512454d), detailed routing started
+       and stopped with the working session
+     - 35.0
+     - 0.0
+     - 4.9
+     - 0
      - -
-     - RUN27_AREA
+     - 10,898
 
 2. Run Records
 ==============
@@ -387,4 +388,6 @@ followed and the figures before and after.
    * - 27
      - ``27_release_run_512454d.rst``
      - The release run of 512454d with every mend since release 1.3 and the
-       clock tree balanced again on the global routes
+       clock tree balanced again on the global routes: skew 37.6 ps at SS
+       and 35.1 ps at FF at the end of global routing, as in the trial on
+       run 25's tree; goes on from detailed routing

@@ -44,8 +44,10 @@ the rest, and skew rose from 36.9 ps at SS after the tree to 67.5 ps. On
 its tree the balance on the global routes ends global routing at 37.6 ps
 at SS and 35.1 ps at FF (`runs/25_release_run_610a4ed.rst`). Run 27, one
 `make signoff` of commit 512454d in a clean clone, is the release run of
-the current tree. It takes longer than one working session and goes on in
-the next (`runs/27_release_run_512454d.rst`). No layout of the current
+the current tree. It ended global routing with 37.6 ps of skew at SS and
+35.1 ps at FF, setup met by 35.0 ps at SS and hold by 4.9 ps at FF, and no
+overflow. A full run takes longer than one working session here, and it
+goes on from detailed routing (`runs/27_release_run_512454d.rst`). No layout of the current
 tree is signed off, and the table below describes release 1.3.
 
 Setup and hold are met at every corner in both modes (+71.2 ps of setup at
